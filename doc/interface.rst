@@ -1,0 +1,656 @@
+Lemhi-DPD interface
+===================
+
+This note gives what is seen at the ports and registers of the two levels,
+``lemhi_dpd`` (the block) and ``dpd_branch`` (the partition, placed four times
+as ``u_branch0`` to ``u_branch3``). Behaviour behind the registers is in the
+specification. Every number that verification needs is given here once.
+
+Conventions
+-----------
+
+- A sample is 32 bits: bits 15:0 hold I and bits 31:16 hold Q, both two's
+  complement.
+- A gain entry is 32 bits: bits 15:0 hold the real part and bits 31:16 the
+  imaginary part, both signed with 14 fraction bits (``0x0000_4000`` is 1.0).
+- A cycle is a ``clk_core`` cycle unless a clock is named.
+- Edge 0 of a timed sequence is the ``clk_core`` edge that first registers the
+  event at the block's input.
+
+Block ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.125 GHz
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     - north
+     - host clock, ``clk_core`` divided by 2, rising edges aligned
+   * - ``clk_dac0`` to ``clk_dac3``
+     - in
+     - 1
+     -
+     - south
+     - converter clock of each branch, 983.04 MHz
+   * - ``clk_orx``
+     - in
+     - 1
+     -
+     - east
+     - observation receiver clock, 491.52 MHz
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_orx_n``
+     - in
+     - 1
+     - async
+     - beside their clocks
+     - active-low resets, asserted asynchronously
+   * - ``rst_dac0_n`` to ``rst_dac3_n``
+     - in
+     - 1
+     - async
+     - south
+     - active-low converter resets
+   * - ``tx0_tdata`` to ``tx3_tdata``
+     - in
+     - 32
+     - ``clk_core``
+     - north
+     - transmit samples of branch b
+   * - ``tx0_tvalid`` to ``tx3_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - north
+     - sample valid; there is no ready
+   * - ``tdd_strobe``
+     - in
+     - 1
+     - ``clk_core``
+     - north
+     - slot boundary, acted on at its rising edge
+   * - ``axi_*``
+     - both
+     -
+     - ``clk_axi``
+     - north
+     - AXI4-Lite slave, table below
+   * - ``orx_data``
+     - in
+     - 64
+     - ``clk_orx``
+     - east
+     - two observed samples a cycle, the earlier in bits 31:0
+   * - ``orx_sel``
+     - out
+     - 2
+     - ``clk_orx``
+     - east
+     - receiver switch select: the observed branch
+   * - ``dac0_tdata`` to ``dac3_tdata``
+     - out
+     - 32
+     - ``clk_dacN``
+     - south
+     - predistorted samples, zero while ``dacN_tvalid`` is low
+   * - ``dac0_tvalid`` to ``dac3_tvalid``
+     - out
+     - 1
+     - ``clk_dacN``
+     - south
+     - one sample for each cycle in which it is high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - north
+     - both 0 in functional mode, both 1 in shift mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11
+     - shift clocks
+     - north
+     - scan chains, table below
+
+AXI4-Lite port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``axi_awaddr``, ``axi_araddr``
+     - in
+     - 16
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid``, ``axi_rready``
+     - in
+     - 1
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - out
+     - 1
+   * - ``axi_wdata``
+     - in
+     - 32
+   * - ``axi_wstrb``
+     - in
+     - 4
+   * - ``axi_rdata``
+     - out
+     - 32
+   * - ``axi_bresp``, ``axi_rresp``
+     - out
+     - 2
+
+Scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - block ports
+     - partition ports
+   * - branch b, ``clk_core``
+     - ``scan_in[2b]``, ``scan_out[2b]``
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - branch b, ``clk_dac``
+     - ``scan_in[2b+1]``, ``scan_out[2b+1]``
+     - ``scan_in[1]``, ``scan_out[1]``
+   * - top ``clk_core``
+     - ``scan_in[8]``, ``scan_out[8]``
+     -
+   * - top ``clk_axi``
+     - ``scan_in[9]``, ``scan_out[9]``
+     -
+   * - top ``clk_orx``
+     - ``scan_in[10]``, ``scan_out[10]``
+     -
+
+Until the chains are stitched the RTL drives every ``scan_out`` bit low.
+
+Partition ports
+---------------
+
+``dpd_branch`` has no parameter. Every port but those on the south edge sits on
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - the branch region's gated clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``clk_core``
+     - synchronized core reset, registered at the pin
+   * - ``smp_tdata``, ``smp_tvalid``
+     - in
+     - 32, 1
+     - ``clk_core``
+     - sample from the top ingress register
+   * - ``xbar_out_tdata``, ``xbar_out_tvalid``
+     - out
+     - 32, 1
+     - ``clk_core``
+     - the partition input register, for the other branches
+   * - ``xbar_in_tdata``, ``xbar_in_tvalid``
+     - in
+     - 32, 1
+     - ``clk_core``
+     - coupled sample from the crossbar
+   * - ``tbl_wen``
+     - in
+     - 1
+     - ``clk_core``
+     - table write strobe
+   * - ``tbl_kind``
+     - in
+     - 2
+     - ``clk_core``
+     - 0 current, 1 previous, 2 neighbour; 3 writes nothing
+   * - ``tbl_addr``
+     - in
+     - 5
+     - ``clk_core``
+     - entry; entries at or above ``TABLE_DEPTH`` write nothing
+   * - ``tbl_wdata``
+     - in
+     - 32
+     - ``clk_core``
+     - gain entry
+   * - ``cfg_mute``
+     - in
+     - 1
+     - ``clk_core``
+     - output samples forced to zero, valid kept
+   * - ``act_tdata``, ``act_tvalid``
+     - out
+     - 32, 1
+     - ``clk_core``
+     - branch output as written into the FIFO, for the capture
+   * - ``dac_idle_req``
+     - in
+     - 1
+     - ``clk_core``
+     - idle request, synchronized to ``clk_dac`` inside
+   * - ``status_underrun``
+     - out
+     - 1
+     - ``clk_dac``
+     - toggles once for each underrun
+   * - ``status_dac_rst``
+     - out
+     - 1
+     - ``clk_core``
+     - high while the FIFO write side is held in reset by ``dac_rst_n``; asserted asynchronously
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 1, 1, 2, 2
+     -
+     - test
+   * - ``clk_dac``
+     - in (south)
+     - 1
+     -
+     - converter clock, ungated
+   * - ``dac_rst_n``
+     - in (south)
+     - 1
+     - async
+     - converter reset
+   * - ``dac_tdata``, ``dac_tvalid``
+     - out (south)
+     - 32, 1
+     - ``clk_dac``
+     - converter output
+
+Transmit path timing
+--------------------
+
+A sample presented at ``txN_tdata`` with ``txN_tvalid`` high is registered at
+edge 0, enters the partition input register (``xbar_out``) at edge 1, reaches
+the coupled input register of every branch that selects it at edge 2, and is
+written into the FIFO (and shown on ``act_*``) at edge 9. The output is::
+
+    y = sat16( (Gc*x[n] + Gp*x[n-1] + Gn*z[n] + 2^13) >> 14 )
+
+with complex products computed exactly, the shift arithmetic (toward minus
+infinity after the rounding constant) and ``sat16`` clamping each part to
+-32768..32767. ``x[n-1]`` is the previous valid sample of the branch (0 after
+reset). ``z[n]`` is the coupled sample: the selected source's ``xbar_out``
+sample if the source's valid is high in the same cycle and the source branch
+is enabled, else 0. The three gains are read from the current, previous and
+neighbour tables at index::
+
+    a = |I|, b = |Q|                 (17 bits, |-32768| = 32768)
+    mag = max(a,b) + (min(a,b) >> 2) + (min(a,b) >> 3)
+    idx = min((mag * TABLE_DEPTH) >> 15, TABLE_DEPTH - 1)
+
+After a core reset the current table holds 1.0 in every entry and the other
+two hold 0, so the branch passes samples unchanged.
+
+The converter side starts reading after reset, after an underrun and after an
+idle period only once the FIFO holds 8 words. It then reads one word in each
+``clk_dac`` cycle and drives ``dac_tvalid`` high with it. If the FIFO is empty
+in a cycle while no idle request is seen, that cycle is an underrun:
+``dac_tvalid`` is low, ``status_underrun`` toggles and the read side waits for
+8 words again. A write into a full FIFO is discarded.
+
+Samples must be presented only while their branch transmits (a downlink slot
+with the branch enabled). Samples presented before the first restored edge of
+a slot, or after the first edge that follows a stopping strobe, are discarded.
+
+Host registers
+--------------
+
+The host port decodes 16-bit byte addresses of 32-bit words; bits 1:0 are
+ignored. Registers honour ``axi_wstrb`` per byte. A write to a read-only
+register or field is ignored with OKAY. An address outside the map answers
+DECERR (``0b11``). A memory access refused because its memory is in use
+answers SLVERR (``0b10``) and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ``0x0000``
+     - ``ID``
+     - 31:0
+     - RO
+     - ``0x4C44_5031``
+     - block identifier
+   * - ``0x0004``
+     - ``CTRL``
+     - 3:0
+     - RW
+     - ``0xF``
+     - branch enables
+   * -
+     -
+     - 8
+     - RW
+     - 0
+     - TDD enable; writing 1 over 0 sets the slot index to 0
+   * - ``0x0008``
+     - ``TDD_PATTERN``
+     - 15:0
+     - RW
+     - ``0xFFFF``
+     - slot types, 1 downlink and 0 uplink, slot i in bit i
+   * -
+     -
+     - 19:16
+     - RW
+     - 0
+     - pattern length minus 1
+   * - ``0x000C``
+     - ``TDD_STATUS``
+     - 3:0
+     - RO
+     - 0
+     - index of the next slot
+   * -
+     -
+     - 4
+     - RO
+     - 1
+     - 1 in a downlink slot
+   * - ``0x0010``
+     - ``XBAR_SEL``
+     - 7:0
+     - RW
+     - ``0xB1``
+     - shadow select, source of branch d in bits 2d+1:2d
+   * - ``0x0014``
+     - ``XBAR_ACTIVE``
+     - 7:0
+     - RO
+     - ``0xB1``
+     - select in use
+   * - ``0x0018``
+     - ``REGION_FORCE``
+     - 6:0
+     - RW
+     - 0
+     - keeps a region's clock on: bits 3:0 branches, 4 estimator, 5 capture, 6 loader
+   * - ``0x001C``
+     - ``REGION_STATUS``
+     - 6:0
+     - RO
+     - ``0x7F``
+     - regional enable registers
+   * -
+     -
+     - 11:8
+     - RO
+     - ``0xF``
+     - branches transmitting
+   * -
+     -
+     - 15:12
+     - RO
+     - 0
+     - idle requests to the converters
+   * - ``0x0020``
+     - ``LOAD_CTRL``
+     - 2:0
+     - RW
+     - 0
+     - table set to load
+   * -
+     -
+     - 7:4
+     - RW
+     - 0
+     - branch mask
+   * -
+     -
+     - 31
+     - WO
+     - 0
+     - writing 1 requests a load
+   * - ``0x0024``
+     - ``LOAD_STATUS``
+     - 0
+     - RO
+     - 0
+     - load pending
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - load running
+   * -
+     -
+     - 2
+     - W1C
+     - 0
+     - load done
+   * -
+     -
+     - 3
+     - W1C
+     - 0
+     - a masked branch transmitted during a load (cut by a restoring strobe)
+   * -
+     -
+     - 4
+     - W1C
+     - 0
+     - a request came while a load was pending or running, and was ignored
+   * - ``0x0028``
+     - ``CAP_CTRL``
+     - 1:0
+     - RW
+     - 0
+     - branch to observe
+   * -
+     -
+     - 31
+     - WO
+     - 0
+     - writing 1 triggers a capture
+   * - ``0x002C``
+     - ``CAP_DELAY``
+     - 11:0
+     - RW
+     - 0
+     - ``clk_orx`` cycles from seeing the trigger to the first observation word
+   * - ``0x0030``
+     - ``CAP_STATUS``
+     - 2:0
+     - RO
+     - 0
+     - 0 none, 1 running, 2 done, 3 timed out, 4 cut by a stopping strobe, 5 cut by an observation reset
+   * -
+     -
+     - 5:4
+     - RO
+     - 0
+     - branch of the last capture
+   * -
+     -
+     - 8
+     - W1C
+     - 0
+     - a trigger was refused
+   * -
+     -
+     - 9
+     - RO
+     - 0
+     - the ``clk_orx`` side is busy or in reset
+   * - ``0x0034``
+     - ``EST_CTRL``
+     - 0
+     - RW
+     - 0
+     - 0 lag search, 1 estimation
+   * -
+     -
+     - 31
+     - WO
+     - 0
+     - writing 1 starts a pass
+   * - ``0x0038``
+     - ``EST_LAG``
+     - 7:0
+     - RW
+     - 0
+     - lag L, signed: observation index = sample index + L
+   * - ``0x003C``
+     - ``EST_STATUS``
+     - 1:0
+     - RO
+     - 0
+     - 0 none, 1 running, 2 done
+   * -
+     -
+     - 8
+     - W1C
+     - 0
+     - a start was refused
+   * - ``0x0040``
+     - ``EST_SAMPLES``
+     - 10:0
+     - RO
+     - 0
+     - samples accumulated by the last pass
+   * - ``0x0044``
+     - ``EST_CYCLES``
+     - 15:0
+     - RO
+     - 0
+     - cycles from the first accumulation of the last pass to the cycle after its last
+   * - ``0x0050`` + 4b
+     - ``UNDERRUNS[b]``
+     - 15:0
+     - RO
+     - 0
+     - underruns of branch b, saturating; a write of any value clears it
+   * - ``0x1000`` to ``0x1BFF``
+     - ``ACC``
+     - 31:0
+     - RO
+     -
+     - accumulators, see below
+   * - ``0x4000`` to ``0x6FFF``
+     - ``TABLE``
+     - 31:0
+     - RW
+     -
+     - table store, see below
+   * - ``0x8000`` to ``0x8FFF``
+     - ``CAP_ACT``
+     - 31:0
+     - RO
+     -
+     - observed branch output u[n] at ``0x8000 + 4n``
+   * - ``0x9000`` to ``0x9FFF``
+     - ``CAP_NBR``
+     - 31:0
+     - RO
+     -
+     - its coupled neighbour's output v[n] at ``0x9000 + 4n``
+   * - ``0xA000`` to ``0xAFFF``
+     - ``CAP_OBS``
+     - 31:0
+     - RO
+     -
+     - observation o[m] at ``0xA000 + 4m``
+
+The table store holds entry e of table kind k (0 current, 1 previous,
+2 neighbour) of set s for branch b at ``0x4000 + 4*((k*256 + s*32 + e)*4 + b)``.
+Its contents are not reset. Accumulator term t of bin i sits at
+``0x1000 + 8*((t/3)*128 + i*4 + t%3)``, real part first and imaginary part at
++4. A write to the accumulators or the captures answers SLVERR.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - AXI write and read presented in the same cycle
+     - the write is taken first; one transfer is handled at a time
+   * - host table access and a load that is running
+     - the host access answers SLVERR
+   * - host table access in progress and a load that becomes ready
+     - the load starts after the host access has finished
+   * - host accumulator access and an estimation pass that is running
+     - SLVERR
+   * - estimation start and a host accumulator access in progress
+     - the access finishes first, the pass then starts
+   * - host capture read and a capture or estimation pass that is running
+     - SLVERR
+   * - capture trigger while a capture or an estimation pass runs, or while the ``clk_orx`` side is busy or in reset
+     - refused: ``CAP_STATUS`` bit 8 is set, nothing else changes
+   * - estimation start while a capture or a pass runs, or with no completed capture (code 2)
+     - refused: ``EST_STATUS`` bit 8 is set
+   * - load request while a load is pending or running
+     - ignored: ``LOAD_STATUS`` bit 4 is set
+   * - stopping strobe during a capture
+     - the capture ends with code 4
+   * - stopping strobe during a host memory access, a load or an estimation pass
+     - the access, load or pass completes correctly; its region misses one edge
+   * - restoring strobe during a load
+     - the load completes, the masked branches send zeros until 10 cycles after it, ``LOAD_STATUS`` bit 3 is set
+   * - host write to ``XBAR_SEL`` or ``LOAD_CTRL`` during a load
+     - takes effect at the next load
+   * - host write to ``CAP_CTRL`` bits 1:0 during a capture
+     - takes effect at the next trigger; ``orx_sel`` stays as latched
+   * - two strobes closer than 4 cycles
+     - order free: the slot state follows each rising edge, the regions follow the last state
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_core_n``
+     - every ``clk_core`` register returns to its reset value; the AXI side, the ``clk_orx`` side and every FIFO read side are held in reset with it; the tables return to identity
+   * - ``rst_axi_n``
+     - the AXI side is reset; a transfer in flight is dropped without a response, and a memory access that it had started completes inside the block
+   * - ``rst_orx_n``
+     - the ``clk_orx`` side is reset and realigns its toggles; a running capture ends with code 5; triggers are refused until it is released
+   * - ``rst_dacN_n``
+     - branch N's read side and FIFO write pointer are reset; its region clock is requested while the write side is held; ``dacN_tvalid`` stays low until both sides are out of reset and the FIFO holds 8 words; nothing else changes
+
+No port accepts a transfer while the logic behind it is in reset: AXI
+``awready``, ``wready`` and ``arready`` stay low while the AXI side or the
+core is in reset, and are first high two ``clk_axi`` cycles after both resets
+are released.
