@@ -603,11 +603,16 @@ Concurrent requests
    * - requests that meet
      - outcome
    * - AXI write and read presented in the same cycle
-     - the write is taken first; one transfer is handled at a time
+     - the write is taken first; one transfer is handled at a time. A write
+       blocks a read only when ``awvalid`` and ``wvalid`` are both high
    * - host table access and a load that is running
      - the host access answers SLVERR
    * - host table access in progress and a load that becomes ready
      - the load starts after the host access has finished
+   * - host table access that arrives in the cycle in which a load starts
+     - SLVERR
+   * - load request and the mute tail of the previous load
+     - the new load starts after the tail
    * - host accumulator access and an estimation pass that is running
      - SLVERR
    * - estimation start and a host accumulator access in progress
@@ -627,7 +632,14 @@ Concurrent requests
    * - restoring strobe during a load
      - the load completes, the masked branches send zeros until 10 cycles after it, ``LOAD_STATUS`` bit 3 is set
    * - host write to ``XBAR_SEL`` or ``LOAD_CTRL`` during a load
-     - takes effect at the next load
+     - takes effect at the next load: set and mask are taken when the request
+       is accepted, ``XBAR_SEL`` when the load starts
+   * - status event in the same cycle as its write-1-to-clear
+     - the bit stays set
+   * - underrun in the same cycle as a write to ``UNDERRUNS[b]``
+     - the count becomes 1; a write with every strobe low still clears
+   * - TDD enable written to 1 in the cycle of a strobe
+     - the strobe starts slot 0
    * - host write to ``CAP_CTRL`` bits 1:0 during a capture
      - takes effect at the next trigger; ``orx_sel`` stays as latched
    * - two strobes closer than 4 cycles
@@ -648,9 +660,10 @@ Resets
    * - ``rst_orx_n``
      - the ``clk_orx`` side is reset and realigns its toggles; a running capture ends with code 5; triggers are refused until it is released
    * - ``rst_dacN_n``
-     - branch N's read side and FIFO write pointer are reset; its region clock is requested while the write side is held; ``dacN_tvalid`` stays low until both sides are out of reset and the FIFO holds 8 words; nothing else changes
+     - branch N's read side and FIFO write pointer are reset; its region clock is requested while the write side is held; ``dacN_tvalid`` stays low until both sides are out of reset and the FIFO holds 8 words; ``UNDERRUNS[N]`` does not count the reset; nothing else changes
 
 No port accepts a transfer while the logic behind it is in reset: AXI
 ``awready``, ``wready`` and ``arready`` stay low while the AXI side or the
-core is in reset, and are first high two ``clk_axi`` cycles after both resets
-are released.
+core is in reset. They are first high after the third rising ``clk_axi`` edge
+that follows the release of both resets (two synchronizer edges and the
+registered ready).

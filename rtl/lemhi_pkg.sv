@@ -8,7 +8,7 @@ package lemhi_pkg;
   // PIPELINE AND FIFO
   localparam int FIFO_DEPTH  = 16;
   localparam int FIFO_START  = 8;                      // read side start level
-  localparam int FLUSH_CYCLES = 12;                    // branch region kept on after a stop
+  localparam int FLUSH_CYCLES = 16;                    // branch region kept on after a stop
 
   // CAPTURE AND ESTIMATOR
   localparam int CAPTURE_SAMPLES  = 1024;

@@ -1,0 +1,175 @@
+Lemhi-DPD design review
+=======================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below gives
+the failing case, its severity, the fix now in the specification (or the reason
+for none) and the test or run that covers it. Findings DR-1 to DR-14 came from
+the first review of the plan and DR-15 to DR-20 from a second one. Testbench
+runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Pattern DDDSU with a load of set 5 requested in a D slot: the U strobe
+       stops the loader region too, so the load never runs and host table
+       writes and accumulator reads stall in U.
+     - serious
+     - Each region's enable is its slot term ORed with its own work request
+       (load, capture, estimation, host access); work terms are held off for
+       one edge at a stopping strobe.
+     - ``test=loads`` (load and host accesses requested in D, carried out in
+       U); ``test=strobes`` (latency in every region)
+   * - DR-2
+     - Branches 0 to 2 transmit, branch 3 is disabled, a load is requested:
+       all four branches' tables were rewritten under live samples.
+     - serious
+     - A 4-bit branch mask; a load waits until no masked branch transmits, so
+       a disabled branch loads at once and an enabled one in the next uplink
+       slot.
+     - ``test=loads`` (outputs of the transmitting branches checked sample by
+       sample)
+   * - DR-3
+     - A loop delay of 300 samples: pairs 724 to 1023 need observations 1024
+       to 1323, which are never captured.
+     - serious
+     - The ``clk_orx`` side starts writing ``CAP_DELAY`` cycles after it sees
+       the trigger; ``orx_sel`` is set from the trigger first.
+     - ``test=capture`` (modelled loop delay of several hundred samples)
+   * - DR-4
+     - The trigger lands on ``clk_orx`` edge k in one capture and k+1 in the
+       next, two samples apart, so a fixed lag pairs the wrong samples.
+     - serious
+     - A lag-search pass over nine lags around ``EST_LAG`` on the first 256
+       samples, in the same nine-cycle schedule.
+     - ``test=lagsearch`` (``clk_orx`` phase moved between captures)
+   * - DR-5
+     - 100 samples at magnitude 8,192 in one bin sum to 6.7e9, beyond a signed
+       32-bit field.
+     - serious
+     - Each product is rounded by 11 bits before it is added.
+     - ``test=capture`` (full-scale constant envelope into one bin)
+   * - DR-6
+     - The idle request reaches ``clk_dac`` after 2 or 3 edges at random, so
+       the FIFO fill random-walks over many slots.
+     - serious
+     - The read side drains before its gate closes and waits for 8 words after
+       reopening; the upstream rate is locked to ``clk_dac``.
+     - ``test=fifo``, ``test=workload`` (many slots, no underrun)
+   * - DR-7
+     - ``rst_dac2_n`` alone with 3 words held puts the reader a lap behind;
+       ``rst_core_n`` alone replays stale samples; a converter reset in uplink
+       reaches no gated flop.
+     - serious
+     - Each FIFO side takes the other's reset through a ``reset_sync``; the
+       synchronized converter reset forces the idle gate on; see also DR-17.
+     - ``test=resets_core``, ``test=resets_other``, ``test=fifo``
+   * - DR-8
+     - ``rst_orx_n`` alone after an odd number of captures starts an
+       unrequested capture; a stopped ``clk_orx`` hangs a capture; a select
+       write mid-capture switches branch.
+     - serious
+     - Each side takes the other's reset and realigns its flags; a time-out of
+       4,096 cycles; the trigger latches the branch into a held select.
+     - ``test=capture``, ``test=resets_other``
+   * - DR-9
+     - A strobe 600 ns into a capture pairs actuator samples with a silent PA;
+       a restoring strobe 40 cycles into a load leaves an unsolved set.
+     - serious
+     - A stopping strobe ends a capture with code 4; a load cut by a restoring
+       strobe completes with the masked outputs held at zero and a sticky bit.
+     - ``test=capture``, ``test=loads``
+   * - DR-10
+     - The SRAMs draw 27.5 mW in the band; one feed point per 50 um bump gives
+       about 3% drop at the top against its 2% share.
+     - serious
+     - Bumps modelled as 16 um pads feeding M9 under their whole area, denser
+       M8 and M9 straps over the band.
+     - signoff ``ir`` at the top (not run yet)
+   * - DR-11
+     - The table store's fallback placement did not fit the outline.
+     - serious
+     - Replaced by DR-19: the SRAMs stand upright in a full-height column.
+     - the top floorplan and its run record
+   * - DR-12
+     - Flops of branch 0 at 145 + 140 ps and of branch 3 at 155 + 220 ps
+       differ by 90 ps against the 80 ps limit.
+     - minor
+     - Partition flops within 60 ps of each other, the four pins within
+       10 ps.
+     - clock-plan figures from flat timing (not run yet)
+   * - DR-13
+     - "One entry of each table per cycle" implied a 96-bit bus, 3 x
+       ``TABLE_DEPTH`` cycles a 32-bit one.
+     - minor
+     - A 32-bit bus per branch, one entry of one table per cycle.
+     - ``test=loads`` (load time); port widths in the interface note
+   * - DR-14
+     - ``orx_data`` against the pin with a zero minimum needs each bit
+       delayed by the ``clk_orx`` insertion at FF; the plan named SS alone.
+     - minor
+     - Hold is signed off at FF as well, and every budget holds at both
+       corners.
+     - signoff ``timing`` at FF in both modes (not run yet)
+   * - DR-15
+     - A stopping strobe at edge 0 stops a branch at edge 3, freezing about
+       eight samples in its pipeline. They come out in a later slot, or reach
+       the FIFO during an uplink load and can be transmitted while the radio
+       receives.
+     - serious
+     - After its first stopped edge the branch region runs 16 more cycles with
+       the ingress valid blocked, and the idle request is raised only then.
+       Ingress valids are blocked whenever the branch does not transmit.
+     - ``test=fifo``, ``test=strobes``
+   * - DR-16
+     - Each FIFO restarts independently with a latency that varies by one
+       ``clk_dac`` cycle, so the delay between branches changes from one
+       downlink run to the next. At 100 MHz offset one sample is 37 degrees,
+       and only 4 dB of the coupling is cancelled.
+     - serious
+     - Open. Keeping sample-rate counters through idle on the ungated clocks
+       and restarting the pointers from them would hold each latency constant
+       between resets; it is not built yet.
+     - ``test=fifo`` prints ``branch_latency_spread_cycles``; listed as open
+   * - DR-17
+     - A converter reset in an uplink slot clears the read pointer but not the
+       write pointer, whose clock is stopped. The read side then sees 11 old
+       words and sends them while the radio receives.
+     - serious
+     - ``status_dac_rst`` requests the branch region while the write side is
+       held in reset, and the read side stays in reset until the write side's
+       synchronized reset is released.
+     - ``test=fifo`` (converter reset in uplink), ``test=resets_other``
+   * - DR-18
+     - A capture abandoned by a time-out keeps running on ``clk_orx``; its
+       done flag arrives during the next capture and completes it with data
+       from 300 cycles earlier.
+     - serious
+     - A trigger is refused while the ``clk_orx`` side is busy (its done flag
+       differs from the trigger flag) or in reset; the done synchronizer sits
+       on the ungated clock.
+     - ``test=capture`` (time-out with ``clk_orx`` stopped, then refused and
+       later a good capture)
+   * - DR-19
+     - The table SRAMs were turned 90 degrees, which a FinFET kit cannot
+       build; the abstract views would pass DRC and LVS anyway.
+     - serious
+     - Macros only at R0, R180, MX or MY. The partitions are narrower and
+       taller, and the 256x128 SRAMs stand upright at the west end.
+     - the floorplan scripts and the placement check in CI
+   * - DR-20
+     - A stopping strobe removes one loader edge while a host table write is
+       under way, so the write can be lost, answered late or merged with old
+       data.
+     - serious
+     - Four-phase request and acknowledge between the register file and
+       every gated region, and the whole read-modify-write inside the loader
+       region.
+     - ``test=strobes`` (strobes during host accesses to all three regions)

@@ -1,0 +1,142 @@
+// AXI4-Lite slave on clk_axi that hands one transfer at a time to the register file.
+module axi_lite_slave (
+  input  logic        clk_axi,
+  input  logic        rst_n,               // AXI side reset on clk_axi
+
+  // AXI4-LITE
+  input  logic [15:0] axi_awaddr,
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  output logic [1:0]  axi_bresp,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  input  logic [15:0] axi_araddr,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+
+  // REGISTER FILE HANDSHAKE
+  output logic        host_req_q,
+  output logic        host_write_q,
+  output logic [15:0] host_addr_q,
+  output logic [31:0] host_wdata_q,
+  output logic [3:0]  host_strb_q,
+  input  logic        host_ack,
+  input  logic [31:0] host_rdata,
+  input  logic [1:0]  host_resp
+);
+
+  // Every output comes from a register, because the port budget leaves
+  // about half of the clk_axi period inside the block.
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCEPT_WRITE,
+    ACCEPT_READ,
+    REQUEST,
+    RESPOND
+  } state_t;
+
+  state_t     state_q;
+  logic       write_taken;
+  logic       read_taken;
+  logic [1:0] resp_q;
+
+  assign write_taken = axi_awvalid & axi_wvalid;
+  assign read_taken  = axi_arvalid & ~write_taken;
+
+  always_ff @(posedge clk_axi) begin
+    if (!rst_n) begin
+      state_q      <= IDLE;
+      axi_awready  <= 1'b0;
+      axi_wready   <= 1'b0;
+      axi_arready  <= 1'b0;
+      axi_bvalid   <= 1'b0;
+      axi_rvalid   <= 1'b0;
+      host_req_q   <= 1'b0;
+      host_write_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (!host_ack && write_taken) begin
+            axi_awready <= 1'b1;
+            axi_wready  <= 1'b1;
+            state_q     <= ACCEPT_WRITE;
+          end else if (!host_ack && read_taken) begin
+            axi_arready <= 1'b1;
+            state_q     <= ACCEPT_READ;
+          end
+        end
+
+        ACCEPT_WRITE: begin
+          axi_awready  <= 1'b0;
+          axi_wready   <= 1'b0;
+          host_req_q   <= 1'b1;
+          host_write_q <= 1'b1;
+          state_q      <= REQUEST;
+        end
+
+        ACCEPT_READ: begin
+          axi_arready  <= 1'b0;
+          host_req_q   <= 1'b1;
+          host_write_q <= 1'b0;
+          state_q      <= REQUEST;
+        end
+
+        REQUEST: begin
+          if (host_ack) begin
+            host_req_q <= 1'b0;
+            axi_bvalid <= host_write_q;
+            axi_rvalid <= ~host_write_q;
+            state_q    <= RESPOND;
+          end
+        end
+
+        RESPOND: begin
+          if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
+            axi_bvalid <= 1'b0;
+            axi_rvalid <= 1'b0;
+            state_q    <= IDLE;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // TRANSFER AND RESPONSE
+  always_ff @(posedge clk_axi) begin
+    if (state_q == ACCEPT_WRITE) begin
+      host_addr_q  <= axi_awaddr;
+      host_wdata_q <= axi_wdata;
+      host_strb_q  <= axi_wstrb;
+    end else if (state_q == ACCEPT_READ) begin
+      host_addr_q <= axi_araddr;
+    end
+
+    if (state_q == REQUEST && host_ack) begin
+      axi_rdata <= host_rdata;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (!rst_n) begin
+      resp_q <= 2'b00;
+    end else if (state_q == REQUEST && host_ack) begin
+      resp_q <= host_resp;
+    end
+  end
+
+  assign axi_bresp = resp_q;
+  assign axi_rresp = resp_q;
+
+endmodule

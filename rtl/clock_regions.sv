@@ -1,0 +1,229 @@
+// TDD slot controller and the seven regional clock gates of clk_core.
+module clock_regions
+  import lemhi_pkg::*;
+(
+  input  logic        clk_core,            // ungated
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // SLOT CONTROL
+  input  logic        tdd_strobe,
+  input  logic        tdd_enable,
+  input  logic [15:0] tdd_pattern,
+  input  logic [3:0]  tdd_last_slot,       // pattern length minus 1
+  input  logic [3:0]  branch_enable,
+  input  logic [6:0]  region_force,
+
+  // WORK REQUESTS
+  input  logic [3:0]  load_work,
+  input  logic        estimator_work,
+  input  logic        capture_work,
+  input  logic        loader_work,
+  input  logic [3:0]  status_dac_rst,
+
+  // REGION CLOCKS
+  output logic [3:0]  clk_branch,
+  output logic        clk_estimator,
+  output logic        clk_capture,
+  output logic        clk_loader,
+
+  // STATE
+  output logic [6:0]  region_en_q,
+  output logic [3:0]  transmits_q,
+  output logic [3:0]  flushing,
+  output logic [3:0]  dac_idle_req_q,
+  output logic [3:0]  slot_index_q,
+  output logic        downlink_q,
+  output logic        stop_strobe,
+  output logic [3:0]  dac_reset_seen
+);
+
+  // STROBE INPUT
+  logic strobe_q;
+  logic strobe_prev_q;
+  logic strobe_rise;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      strobe_q      <= 1'b0;
+      strobe_prev_q <= 1'b0;
+    end else begin
+      strobe_q      <= tdd_strobe;
+      strobe_prev_q <= strobe_q;
+    end
+  end
+
+  assign strobe_rise = strobe_q & ~strobe_prev_q;
+
+  // SLOT STATE
+  logic       tdd_enable_prev_q;
+  logic       tdd_restart;
+  logic [3:0] slot_current;
+  logic [3:0] slot_following;
+  logic       downlink_d;
+  logic [3:0] slot_index_d;
+  logic [3:0] transmits_d;
+
+  assign tdd_restart    = tdd_enable & ~tdd_enable_prev_q;
+  assign slot_current   = tdd_restart ? 4'd0 : slot_index_q;
+  assign slot_following = (slot_current >= tdd_last_slot) ? 4'd0 : slot_current + 4'd1;
+
+  always_comb begin
+    downlink_d   = downlink_q;
+    slot_index_d = slot_index_q;
+    if (!tdd_enable) begin
+      downlink_d = 1'b1;
+    end else if (strobe_rise) begin
+      downlink_d   = tdd_pattern[slot_current];
+      slot_index_d = slot_following;
+    end else if (tdd_restart) begin
+      slot_index_d = 4'd0;
+    end
+  end
+
+  assign transmits_d = {4{downlink_d}} & branch_enable;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tdd_enable_prev_q <= 1'b0;
+      downlink_q        <= 1'b1;
+      slot_index_q      <= 4'd0;
+      transmits_q       <= 4'hF;
+    end else begin
+      tdd_enable_prev_q <= tdd_enable;
+      downlink_q        <= downlink_d;
+      slot_index_q      <= slot_index_d;
+      transmits_q       <= transmits_d;
+    end
+  end
+
+  // SLOT TERMS AND HOLD
+  logic [6:0] slot_term;
+  logic [6:0] slot_term_prev_q;
+  logic [6:0] hold;
+
+  assign slot_term = {{3{downlink_q}}, transmits_q};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      slot_term_prev_q <= 7'h7F;
+    end else begin
+      slot_term_prev_q <= slot_term;
+    end
+  end
+
+  assign hold = slot_term_prev_q & ~slot_term;
+
+  assign stop_strobe = hold[REGION_CAP];
+
+  // FLUSH
+  logic [4:0] flush_count_q [4];
+  logic [3:0] flush_work;
+
+  for (genvar b = 0; b < 4; b++) begin : g_flush
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        flush_count_q[b] <= '0;
+      end else if (hold[b]) begin
+        flush_count_q[b] <= 5'(FLUSH_CYCLES);
+      end else if (flush_work[b]) begin
+        flush_count_q[b] <= flush_count_q[b] - 5'd1;
+      end
+    end
+
+    assign flush_work[b] = flush_count_q[b] != 5'd0;
+    assign flushing[b]   = flush_work[b] | hold[b];
+  end
+
+  // CONVERTER RESET REQUESTS
+  logic [3:0] dac_reset_work;
+
+  for (genvar b = 0; b < 4; b++) begin : g_dac_reset
+    sync_2ff u_sync (
+      .clk (clk_core),
+      .d   (status_dac_rst[b]),
+      .q   (dac_reset_work[b])
+    );
+  end
+
+  // REGION ENABLES
+  logic [6:0] work;
+
+  assign dac_reset_seen = dac_reset_work;
+
+  assign work = {loader_work, capture_work, estimator_work, load_work | flush_work | dac_reset_work};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      region_en_q <= 7'h7F;
+    end else begin
+      region_en_q <= slot_term | region_force | (work & ~hold);
+    end
+  end
+
+  // IDLE REQUESTS
+  // Raised only after the flush so that the converter side drains every
+  // sample of the slot before its gate closes.
+  logic [3:0] idle_d;
+
+  assign idle_d = ~transmits_d & ~transmits_q & ~flushing;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      dac_idle_req_q <= 4'h0;
+    end else begin
+      dac_idle_req_q <= idle_d;
+    end
+  end
+
+  // CLOCK GATES
+  clock_gate u_cg_branch0 (
+    .clk     (clk_core),
+    .en      (region_en_q[0]),
+    .test_en (scan_en),
+    .gclk    (clk_branch[0])
+  );
+
+  clock_gate u_cg_branch1 (
+    .clk     (clk_core),
+    .en      (region_en_q[1]),
+    .test_en (scan_en),
+    .gclk    (clk_branch[1])
+  );
+
+  clock_gate u_cg_branch2 (
+    .clk     (clk_core),
+    .en      (region_en_q[2]),
+    .test_en (scan_en),
+    .gclk    (clk_branch[2])
+  );
+
+  clock_gate u_cg_branch3 (
+    .clk     (clk_core),
+    .en      (region_en_q[3]),
+    .test_en (scan_en),
+    .gclk    (clk_branch[3])
+  );
+
+  clock_gate u_cg_estimator (
+    .clk     (clk_core),
+    .en      (region_en_q[REGION_EST]),
+    .test_en (scan_en),
+    .gclk    (clk_estimator)
+  );
+
+  clock_gate u_cg_capture (
+    .clk     (clk_core),
+    .en      (region_en_q[REGION_CAP]),
+    .test_en (scan_en),
+    .gclk    (clk_capture)
+  );
+
+  clock_gate u_cg_loader (
+    .clk     (clk_core),
+    .en      (region_en_q[REGION_LOAD]),
+    .test_en (scan_en),
+    .gclk    (clk_loader)
+  );
+
+endmodule
