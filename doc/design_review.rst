@@ -49,7 +49,7 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - A lag-search pass over nine lags around ``EST_LAG`` on the first 256
        samples, in the same nine-cycle schedule.
-     - ``test=lagsearch`` (``clk_orx`` phase moved between captures)
+     - ``test=estimator`` (``clk_orx`` phase moved between captures)
    * - DR-5
      - 100 samples at magnitude 8,192 in one bin sum to 6.7e9, beyond a signed
        32-bit field.
@@ -124,7 +124,7 @@ runs are named by their plusargs (``test=NAME``).
        the FIFO during an uplink load and can be transmitted while the radio
        receives.
      - serious
-     - After its first stopped edge the branch region runs 16 more cycles with
+     - After its first stopped edge the branch region runs 12 more cycles with
        the ingress valid blocked, and the idle request is raised only then.
        Ingress valids are blocked whenever the branch does not transmit.
      - ``test=fifo``, ``test=strobes``

@@ -40,8 +40,10 @@ Levels and units
        slave and register file, table store and loader, actuator and
        observation captures, correlation estimator
 
-The sizing parameter is ``TABLE_DEPTH`` (16 to 32) in ``lemhi_pkg``. The top
-instantiates the partition without a parameter override. SRAMs, clock gates,
+The sizing parameter is ``TABLE_DEPTH`` (16 to 32) in ``lemhi_pkg``, set to 16.
+The first synthesis at 32 gave 50,868 partition cells, far above the plan's
+26,000, and 16 is the depth that comes nearest. The top instantiates the
+partition without a parameter override. SRAMs, clock gates,
 synchronizers and reset synchronizers sit behind the wrappers ``sram_*``,
 ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 
@@ -64,11 +66,11 @@ sample whose source is not valid in that cycle counts as zero.
    * - 1
      - partition input register, exported on ``xbar_out``
    * - 2
-     - coupled sample from ``xbar_in``, current and previous sample aligned, absolute values
+     - coupled sample from ``xbar_in``, absolute values
    * - 3
      - magnitude, table index registers (one copy per table)
    * - 4
-     - table reads into the gain registers
+     - table reads into the gain registers, previous valid sample aligned
    * - 5 to 7
      - three complex multiplies: partial products, product sums, complex sums
    * - 8
@@ -219,10 +221,19 @@ Work requests:
      - a running load; a host table access
 
 Flush. When a branch stops transmitting its ingress valid is blocked at once
-and its region runs for 16 more cycles after the hold, which empties the
-pipeline into the FIFO. Only then is the idle request raised, and the read side
-drains those samples before its gate closes. A load that reopens the region in
-the uplink slot therefore finds no sample in flight.
+and its region runs for 12 more cycles after the hold, which empties the
+ten-stage pipeline into the FIFO. Only then is the idle request raised, and the
+read side drains those samples before its gate closes. While it sees the idle
+request the read side also sends words below the start level. A load that
+reopens the region in the uplink slot therefore finds no sample in flight.
+
+The flush length is bounded from both sides. It must cover the pipeline, and
+the idle request must reach the read side before the FIFO runs empty, or the
+end of every downlink run counts as an underrun. At the last write the FIFO
+holds about 8 words, so it empties about 20 ``clk_core`` cycles after the
+strobe. The idle request rises at cycle 14 and is seen two or three
+``clk_dac`` cycles later, which leaves about four cycles of margin. A flush of
+16 cycles was measured to lose that race.
 
 Converter reset in an uplink slot. ``status_dac_rst`` is asserted
 asynchronously by ``dac_rst_n`` and released two ``clk_core`` edges after it.

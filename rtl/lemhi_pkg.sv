@@ -2,13 +2,13 @@
 package lemhi_pkg;
 
   // SIZING
-  localparam int TABLE_DEPTH = 32;                     // gain table entries, 16 to 32
+  localparam int TABLE_DEPTH = 16;                     // gain table entries, 16 to 32
   localparam int TABLE_AW    = 5;                      // table entry address width
 
   // PIPELINE AND FIFO
   localparam int FIFO_DEPTH  = 16;
   localparam int FIFO_START  = 8;                      // read side start level
-  localparam int FLUSH_CYCLES = 16;                    // branch region kept on after a stop
+  localparam int FLUSH_CYCLES = 12;                    // branch region kept on after a stop
 
   // CAPTURE AND ESTIMATOR
   localparam int CAPTURE_SAMPLES  = 1024;

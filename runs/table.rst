@@ -1,0 +1,29 @@
+Run table
+=========
+
+Slack in ps at SS with 5% derates and the specification's uncertainty. Area is
+standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - 052ec5b
+     - dpd_branch
+     - synthesis (depth 32)
+     -
+     -
+     -
+     -
+     -
+     - 6,023
