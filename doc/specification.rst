@@ -320,3 +320,313 @@ are 1 and every gate is open. Flops use synchronous resets, because the kit's
 scan flops have no asynchronous reset. Only the reset synchronizers use
 asynchronous-reset flops, and they and the synchronizer flops stay off the
 chains.
+
+Memories
+--------
+
+The top holds 14 macros from the kit, each behind a wrapper (``sram_256x128``,
+``sram_256x64`` or ``sram_128x64``). Sizes are the LEF outlines. Every signal
+pin lies on M4 along the west edge of the macro when it is placed R0.
+
+===================  ======================  =====  ============  ===========  ==========  ==========
+group                macro                   count  size (um)     write clock  read clock  region
+===================  ======================  =====  ============  ===========  ==========  ==========
+table store          ``fakeram_256x128``     3      16.72 x 84.0  clk_core     clk_core    loader
+actuator capture     ``fakeram_256x64``      4      16.72 x 42.0  clk_core     clk_core    capture
+observation capture  ``fakeregfile_128x64``  4      8.36 x 33.6   clk_orx      clk_core    capture
+accumulators         ``fakeregfile_128x64``  3      8.36 x 33.6   clk_core     clk_core    estimator
+===================  ======================  =====  ============  ===========  ==========  ==========
+
+Together they cover 8,989 um2. Host addresses are given in the interface
+note, and the words are laid out as follows.
+
+- Table store. SRAM k holds table kind k (0 current, 1 previous, 2 neighbour).
+  The word address is set times 32 plus entry, and the entry of branch b sits
+  in bits 32b+31 to 32b.
+- Actuator capture. The first two SRAMs hold u[0..511] and u[512..1023], the
+  other two hold v the same way. Word w holds samples 2w and 2w+1 of its half,
+  the even one in bits 31:0.
+- Observation capture. Register file k holds o[256k..256k+255], two samples a
+  word with the earlier in bits 31:0, so one capture writes 512 consecutive
+  words of ``orx_data``.
+- Accumulators. Term t of bin i sits in register file t/3 at address
+  4i + t%3, real part in bits 31:0. At ``TABLE_DEPTH`` 16 only addresses 0 to
+  63 are used.
+
+The kit characterizes these macros at one typical point (0.7 V, 25 C) only.
+We time them at SS and FF with a 10% derate on their cell delays in place of
+the 5% OCV, so the 218 ps read access counts as 240 ps. Every figure that
+rests on these views (slack through a macro, the accumulator read-modify-write,
+SRAM power) is an estimate and is marked as one. The kit ships no register
+file model with the pins of its LEF, so simulation uses the project's own.
+
+Floorplan
+---------
+
+ASAP7 is a FinFET kit whose fins and gates run in one direction, so a macro
+may be placed only R0, R180, MX or MY, never R90 (design review, DR-19). The
+256x128 SRAMs are 84 um tall and cannot lie in the band above the partitions.
+They stand upright in a full-height column at the west end of the top, which
+replaces the turned SRAMs and the 370 x 185 um fallback of the first plan
+(design review, DR-11). To make room, the partitions are drawn narrower and
+taller than the first estimate of 67 x 91 um. For that area the new shape is
+57 x 107 um, and we keep its aspect ratio.
+
+Partition. The core holds the synthesized cells at 58%, each flop counted at
+the size of the scan flop that replaces it. For now we take about 6,000 um2 of
+standard cells at ``TABLE_DEPTH`` 16 after scan insertion and repair. This is
+an estimate, to be replaced by the figure of the placed partition, and every
+size below moves with it.
+
+=============  =====================  ==================================================
+quantity       value                  derivation
+=============  =====================  ==================================================
+cells          6,000 um2              estimate at ``TABLE_DEPTH`` 16
+core           74.30 x 139.32 um      6,000 / 0.58 = 10,345 um2 at 57:107, sites and rows
+die            76.46 x 141.48 um      four rows (1.08 um) of margin on each side
+=============  =====================  ==================================================
+
+At the old 67:91 aspect the same partitions would be 89.4 x 120.7 um, the top
+about 464 x 176 um (2.6:1), and the core barely taller than two stacked table
+SRAMs.
+
+Top. The core width is the west column (two SRAM widths and a 20 um loader
+lane, 53.44 um), a 12 um channel, and the row of four partitions with three
+12 um channels (341.86 um), which gives 407.38 um on the site grid. The core
+height is the largest of three bounds:
+
+==============================================================  ==================
+bound                                                           core height (um)
+==============================================================  ==================
+52% utilization, 3,500 um2 of top cells and 8,989 um2 of SRAM   165.2 (estimate)
+two table SRAMs stacked in the west column                      172.0
+partition row, 2 um halo, band for the 42 um capture SRAMs      191.5
+==============================================================  ==================
+
+Utilization at the top is standard-cell and macro area over the core less the
+four partition footprints (43,273 um2). The top cell area is an estimate from
+a first synthesis, with scan flops counted.
+
+=================  ===========================================
+quantity           value (all derived from estimates)
+=================  ===========================================
+core               407.38 x 191.70 um
+die                411.70 x 196.02 um (2.16 um margins), 2.10:1
+band height        50.22 um
+free area          34,821 um2
+utilization        36%
+=================  ===========================================
+
+At 52% the band would be 23.7 um tall. That fits neither the 256x64 SRAMs
+(42 um) nor the register files (33.6 um), and the core would be lower than the
+stacked table SRAMs. The macro heights therefore set the outline, not the
+cells. A band only as tall as the register files would still give 42%, and 52%
+would need about 9,100 um2 of top logic. Logic is never added to reach a size,
+so the 52% target is listed as missed with this reason until the placed
+figures replace the estimates. In the 50.22 um band a 256x64 SRAM and its
+2 um halo leave 6.2 um of rows below it, and a register file leaves 14.6 um.
+
+Placement, from west to east:
+
+- West column. Two table SRAMs are stacked against the west edge at MY with
+  their pins facing east, and the third stands at R0 at the top of the second
+  lane with its pins facing west, across the 20 um loader lane.
+- Partitions. All four stand R0 on the south edge, 12 um apart, each origin on
+  a multiple of 0.432 um where the M5 tracks and the sites of both levels
+  meet. Each converter interface drops straight to its ports.
+- Band. The clock root with the gate cluster, the TDD controller, the AXI
+  slave and register file, the actuator capture and the estimator, and the
+  observation capture by the east ports. The band SRAMs stand against the
+  north edge in back-to-back pairs (R0 and MY) with 10 um pin channels between
+  pairs. From the east edge westward they are the observation capture, the
+  accumulators and the actuator capture, about 175 um in all, reaching the
+  east end of branch 1.
+
+Partitions route M1 to M5 and the top M1 to M7. M8 and M9 carry power only.
+The crossbar buses (four of 33 bits) and the load buses (four of 40 bits) cross
+the partitions on M6 and M7. Each crossbar select sits above the north edge of
+its destination, so the long wire is the source bus and the select output
+stays short.
+
+=========  =====  ==================================================================
+level      edge   pins
+=========  =====  ==================================================================
+partition  south  ``clk_dac``, ``dac_rst_n``, ``dac_tdata``, ``dac_tvalid``, on M5
+partition  north  every other port, on M5
+top        south  ``clk_dacN``, ``rst_dacN_n``, ``dacN_*``, each below its partition pin
+top        north  ``txN_*`` above branch N
+top        north  clocks, resets, host, TDD and scan, above branches 1 and 2
+top        east   ``orx_data``, ``orx_sel``, ``clk_orx``, ``rst_orx_n``
+=========  =====  ==================================================================
+
+Clock budget
+------------
+
+The clock trees are built to the following windows, which hold at SS and FF
+(design review, DR-14).
+
+==================================================  ===========================================  ==============
+target                                              budget                                       limit
+==================================================  ===========================================  ==============
+top ``clk_core`` flops                              280 to 350 ps                                350 ps
+partition ``clk_core`` pin                          150 ps, within 10 ps on all four
+partition ``clk_core`` flops                        295 to 365 ps, within 60 ps in each          595 ps
+skew within a level                                 70 ps                                        80 ps
+skew across the hierarchy                           90 ps                                        100 ps
+``clk_axi`` flops that exchange with ``clk_core``   within 60 ps of their ``clk_core`` partners  80 ps
+``clk_dac`` from the partition pin                  at most 300 ps, skew 60 ps                   350 ps, 80 ps
+==================================================  ===========================================  ==============
+
+The windows are derived as follows.
+
+- The tree inside a partition takes 150 to 210 ps. With the pin at 145 to
+  155 ps the flops land at 295 to 365 ps.
+- Within a level the spread is 70 ps, both at the top (350 minus 280) and
+  across the partitions (60 ps in one tree plus the 10 ps between pins).
+- Across the hierarchy the worst pair is a partition flop at 365 ps against a
+  top flop at 280 ps, 85 ps, inside the 90 ps budget.
+- The 595 ps limit on partition flops never binds. Every partition exchanges
+  data with top flops, so its flops must stay within 100 ps of them, which
+  caps them at 450 ps before the 595 ps limit is reached.
+- The first windows let the flops of branch 0 sit at 145 + 140 ps and those
+  of branch 3 at 155 + 220 ps, 90 ps apart against the 80 ps limit. Holding
+  the pins within 10 ps and each tree within 60 ps closes that case (design
+  review, DR-12).
+- The ``clk_axi`` tree is small and would reach its flops far earlier than the
+  ungated ``clk_core`` tree reaches the register file. About 200 ps of delay at
+  the ``clk_axi`` root brings its flops within 60 ps of their partners. The two
+  clocks are timed synchronously, so any offset counts in full.
+- The ``clk_dac`` idle gate sits just inside the partition pin, and the wire
+  from the block port to that pin falls in the 50 ps that the top keeps at the
+  converter interface.
+
+Known timing hazards:
+
+- Gate enables. The gates sit in the cluster under the root and are clocked at
+  about 70 ps, while their enable registers are on the ungated tree at about
+  300 ps. About 230 ps of the cycle is lost, which leaves about 634 ps
+  (888.8 ps less 25 and 230) for the register, the override OR and the gate
+  setup. Each enable register is placed beside its gate and drives it through
+  the override OR alone, with ``scan_en`` on the ``SE`` pin of the gate.
+- Crossbar stage. It runs from the input register of one branch through the
+  select above another branch to its coupled-sample register, up to three
+  partition pitches (265 um) of M6 and M7. The two ends are on different
+  regional gates, and their skew counts in full. Of the 863.8 ps (period less
+  uncertainty) the source partition keeps 204 ps, the destination 154 ps, and
+  the top 506 ps for the select, the wire and the skew.
+- Table read. The per-table index copies select one of ``TABLE_DEPTH`` 32-bit
+  flop words into the gain registers, which cut the path from the multiplier.
+- Accumulator read-modify-write. Read, add and write take one cycle each, and
+  the same bin is read again nine cycles later at the earliest. The read
+  access (240 ps with the derate, an estimate) and the add must each fit one
+  cycle. The testbench asserts that no read meets a pending write to the same
+  address.
+
+Power and IR drop
+-----------------
+
+Standard-cell power in an uplink slot must be at most 15% of full load,
+measured on the TDD workload of the testbench, because the thermal budget of
+the radio assumes it. Full load is a downlink slot with all four branches
+transmitting.
+
+- Every region stops three cycles after an uplink strobe, and a branch region
+  then runs 12 more cycles to flush its pipeline. The regions hold most of the
+  flops, and because the gates sit near the root they also hold most of the
+  clock tree. Each ``clk_dac`` idle gate closes once its FIFO has drained.
+- What keeps running is the ungated ``clk_core`` logic (register file, TDD
+  controller, enable registers, crossbar selects, capture control), the AXI
+  slave, the ``clk_orx`` side, each ``clk_dac`` up to its gate, and the leakage
+  of every cell. Leakage does not fall in uplink, which the 28% SLVT limit
+  keeps in check.
+- Work requests reopen regions in uplink. The uplink slots of the workload are
+  measured as they run, with their loads, captures and host accesses.
+
+The ratio is taken from the activity of the workload run, split by slot kind,
+with SRAM power left out of both terms.
+
+The static IR limit of 3% per rail is split into 1% in the partition and 2% at
+the top. The cells of a partition see the drop of the top at the M5 pins plus
+the drop of the partition grid below them, so the two add. Each level is
+signed off against its share, and a check of the project adds the two.
+
+The chip feeds the block from a bump array, modelled as follows.
+
+- The bumps of each rail lie 50 um apart in both directions, and the rails are
+  offset by half a pitch. Over the 412 x 196 um die that is about 32 bumps a
+  rail, and no point is more than 35 um from a bump of either rail.
+- Each bump is a 16 um pad that feeds the M9 straps at every point under it.
+  The straps of one rail repeat every 12.5 um, so every pad covers at least
+  one of them. A single feed point per bump gave about 3% at the top against
+  its 2% share (design review, DR-10).
+
+For IR each SRAM draws a fixed power, all at once (an estimate, from the
+typical views):
+
+======================  ==========  =====  ==========
+macro                   each (mW)   count  total (mW)
+======================  ==========  =====  ==========
+``fakeram_256x128``     3           3      9
+``fakeram_256x64``      2           4      8
+``fakeregfile_128x64``  1.5         7      10.5
+all                                 14     27.5
+======================  ==========  =====  ==========
+
+Over the 310 x 62 um band of the first estimate that is about 1.4 W/mm2. In
+the present outline the band SRAMs draw 18.5 mW over 342 x 50 um (1.1 W/mm2)
+and the table store 9 mW over its 53 x 192 um column (0.9 W/mm2). We keep
+1.4 W/mm2 as the design figure for the straps over the band.
+
+=======  ==================================  ================================================
+layer    partition                           top
+=======  ==================================  ================================================
+M1, M2   rails on the rows, 0.54 um pitch    rails on the rows, 0.54 um pitch
+M5       0.12 um straps, 5.4 um pitch, pins  the same, and 2.7 um pitch over the SRAMs
+M6                                           0.288 um, 5.4 um pitch, onto the partition pins
+M7                                           0.544 um, 10.8 um pitch
+M8                                           1.6 um, 12.5 um pitch, doubled over the band
+M9                                           1.6 um, 12.5 um pitch, under the bump pads
+=======  ==================================  ================================================
+
+The M5 straps of the partition are its supply pins, and the M6 straps of the
+top land on them. The SRAM supply pins run along M4 and are met by M5 straps
+inside a 2 um halo. Over the band, from the partitions to the north edge, a
+second set of M8 straps lies between the first.
+
+Port budgets
+------------
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries
+10 fF. Minimum delays are zero.
+
+================  =================================  =========  ===============  ============  ======================
+interface         ports                              clock      budget           counted from  left in the block (ps)
+================  =================================  =========  ===============  ============  ======================
+transmit samples  ``txN_tdata``, ``txN_tvalid``      clk_core   input 400 ps     registers     463.8
+host              ``axi_*``                          clk_axi    890 ps each way  registers     834.2 each way
+TDD               ``tdd_strobe``                     clk_core   input 310 ps     registers     553.8
+scan              ``scan_in``, ``scan_out``          the chain  400 ps each way  registers
+observation       ``orx_data``                       clk_orx    input 1,120 ps   pin           853.4 plus insertion
+switch select     ``orx_sel``                        clk_orx    output 445 ps    pin           1,528.4 with insertion
+converter         ``dacN_tdata``, ``dacN_tvalid``    clk_dacN   output 405 ps    pin           581.6 with insertion
+================  =================================  =========  ===============  ============  ======================
+
+The last column is the period less the budget and the setup uncertainty.
+
+Budgets at the observation and converter interfaces count from the clock at
+the pin, because that clock comes from the far side. The receiver launches
+``orx_data`` and the converter captures ``dac_tdata`` on the edge at the pin,
+so the insertion delay of the block counts in them.
+
+- Converter. The insertion adds to the path, so the 581.6 ps covers the
+  ``clk_dac`` insertion, the register and the drop to the south port. The
+  partition counts 455 ps from its own ``clk_dac`` pin (531.6 ps left), and
+  the top keeps 50 ps for the clock wire up to the partition and the data wire
+  down to the port.
+- Observation. The insertion helps setup and costs hold. With a zero minimum
+  the path of every bit from the port must exceed the ``clk_orx`` insertion at
+  its register plus 8 ps, at FF too (design review, DR-14).
+
+The other interfaces face logic on the same PLL, whose clock the chip balances
+against the registers of the block, so their budgets count from the mean clock
+arrival at the registers.

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with the count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/checks
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/checks/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+  fi
+  tail -n 15 "build/checks/$name.log"
+}
+
+# SOURCES
+step bench make bench
+if [ "$failed" -eq 0 ]; then
+  step mutants make mutants
+else
+  echo "FAIL mutants: not run, because the bench failed"
+  failed=$((failed + 1))
+  failures+=(mutants)
+fi
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step branch_gplace make branch-gplace
+step check_floorplan make check-floorplan
+step check_floorplan_fault make check-floorplan-fault
+
+# EARLY SIGN-OFF OF BOTH LEVELS
+step early make early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
