@@ -65,7 +65,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=datapath",
+      "+test=loads",
+      "+test=capture",
+      "+test=estimator",
+      "+test=fifo",
+      "+test=resets_core",
+      "+test=resets_other",
+      "+test=strobes",
+      "+test=host"
     ],
     "instance": "dut.u_branch0"
   },

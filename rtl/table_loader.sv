@@ -254,9 +254,11 @@ module table_loader
 
   always_comb begin
     merged_word = table_word;
-    for (int j = 0; j < 4; j++) begin
-      if (mem_strb[j]) begin
-        merged_word[32*host_lane_q + 8*j +: 8] = mem_wdata[8*j +: 8];
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (host_lane_q == 2'(lane) && mem_strb[j]) begin
+          merged_word[32*lane + 8*j +: 8] = mem_wdata[8*j +: 8];
+        end
       end
     end
   end
