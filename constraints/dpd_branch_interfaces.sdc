@@ -1,0 +1,101 @@
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# LOADS
+set_load 10 [all_outputs]
+
+# Port budgets on clk_core count from the mean register clock, as at the top.
+# Each north port is one register-to-register path through the top, so its
+# 863.8 ps (period less uncertainty) is split between the partition and the top.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set dac [at_mean_arrival clk_dac]
+
+# CORE RESET
+# The top's synchronizer output travels from the clock root to the pin register.
+set_input_delay {*}$core -max 600 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# SAMPLES
+# The top's ingress register stands right above the partition.
+set_input_delay {*}$core -max 300 [get_ports {smp_tdata* smp_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {smp_tdata* smp_tvalid}]
+
+# CROSSBAR
+# The source partition keeps 204 ps and the destination 154 ps. The top gets
+# 506 ps for the 4:1 select, up to three partition widths of wire and 60 ps of
+# skew between the two branch regions.
+set_output_delay {*}$core -max 660 [get_ports xbar_out_*]
+set_output_delay {*}$core -min 0 [get_ports xbar_out_*]
+set_input_delay {*}$core -max 710 [get_ports xbar_in_*]
+set_input_delay {*}$core -min 0 [get_ports xbar_in_*]
+
+# TABLE LOAD
+# The loader at the top's west end reaches the far partition over about 300 um,
+# and every tbl_ bit lands on a pin register here.
+set_input_delay {*}$core -max 600 [get_ports tbl_*]
+set_input_delay {*}$core -min 0 [get_ports tbl_*]
+set_input_delay {*}$core -max 400 [get_ports cfg_mute]
+set_input_delay {*}$core -min 0 [get_ports cfg_mute]
+
+# ACTUATOR OUTPUT
+set_output_delay {*}$core -max 600 [get_ports act_*]
+set_output_delay {*}$core -min 0 [get_ports act_*]
+
+# IDLE AND STATUS
+set_input_delay {*}$core -max 400 [get_ports dac_idle_req]
+set_input_delay {*}$core -min 0 [get_ports dac_idle_req]
+set_output_delay {*}$core -max 600 [get_ports status_dac_rst]
+set_output_delay {*}$core -min 0 [get_ports status_dac_rst]
+set_output_delay {*}$dac -max 600 [get_ports status_underrun]
+set_output_delay {*}$dac -min 0 [get_ports status_underrun]
+
+# CONVERTER
+# The top allows 405 ps after its clk_dac pin. It keeps 50 ps for the clock
+# wire to the partition and the data wire to its port, so the partition
+# counts 455 ps from its own clock pin.
+set_output_delay -clock clk_dac -max 455 [get_ports {dac_tdata* dac_tvalid}]
+set_output_delay -clock clk_dac -min 0 [get_ports {dac_tdata* dac_tvalid}]
+
+# SCAN
+set_input_delay {*}$core -max 400 [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$dac -max 400 [get_ports {scan_in[1]}]
+set_input_delay {*}$dac -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$dac -max 400 [get_ports {scan_out[1]}]
+set_output_delay {*}$dac -min 0 [get_ports {scan_out[1]}]
+
+# CROSSINGS
+# Each crossing is bounded by one clk_core period from its launch register,
+# with its clock latency left out, and has no hold check.
+
+# FIFO write pointer in Gray code, into the clk_dac synchronizers.
+set_max_delay 888.8 -ignore_clock_latency -to [get_pins -hierarchical *u_write_sync*meta*/D]
+set_false_path -hold -to [get_pins -hierarchical *u_write_sync*meta*/D]
+
+# FIFO read pointer in Gray code, into the clk_core synchronizers.
+set_max_delay 888.8 -ignore_clock_latency -to [get_pins -hierarchical *u_read_sync*meta*/D]
+set_false_path -hold -to [get_pins -hierarchical *u_read_sync*meta*/D]
+
+# FIFO words, read only once the synchronized write pointer has passed them.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins -hierarchical *u_fifo*dac_tdata*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -hierarchical *u_fifo*dac_tdata*/D]
+
+# Idle request from the top's clk_core register into its synchronizer.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports dac_idle_req] -to [get_pins -hierarchical *u_idle_sync*meta*/D]
+set_false_path -hold -from [get_ports dac_idle_req] -to [get_pins -hierarchical *u_idle_sync*meta*/D]
+
+# Converter reset, asserted asynchronously into both reset synchronizers and
+# onto status_dac_rst. Its input delay only gives the port a clock.
+set_input_delay -clock clk_dac 0 [get_ports dac_rst_n]
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports dac_rst_n]
+set_false_path -hold -from [get_ports dac_rst_n]
+
+# The write side's reset also clears the read side through its synchronizer.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins -hierarchical *u_dac_rst_dac*/RESETN]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -hierarchical *u_dac_rst_dac*/RESETN]

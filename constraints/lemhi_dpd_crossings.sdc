@@ -1,0 +1,50 @@
+# Each crossing is bounded by one clk_core period from its launch, with the
+# clock latency left out, and has no hold check.
+
+# RESETS
+# Every reset port is asserted asynchronously into its reset synchronizers, and
+# the converter resets also pass into the branches. The input delays only give
+# the ports a clock.
+set reset_ports [get_ports {rst_core_n rst_axi_n rst_orx_n rst_dac*_n}]
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_axi 0 [get_ports rst_axi_n]
+set_input_delay -clock clk_orx 0 [get_ports rst_orx_n]
+foreach branch {0 1 2 3} {
+  set_input_delay -clock clk_dac$branch 0 [get_ports rst_dac${branch}_n]
+}
+set_max_delay 888.8 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CONVERTER STATUS
+# The underrun toggles of each branch's clk_dac side are synchronized on the
+# ungated clk_core.
+set underrun_sync [get_pins -hierarchical *g_underrun*u_sync*meta*/D]
+set_max_delay 888.8 -ignore_clock_latency -to $underrun_sync
+set_false_path -hold -to $underrun_sync
+
+# status_dac_rst leaves a clk_core register in the branch and is timed as an
+# ordinary clk_core path. Its asynchronous assertion starts at rst_dacN_n,
+# which the reset bound above covers.
+
+# IDLE REQUESTS
+# Each branch synchronizes its idle request into clk_dac behind its pin.
+set idle_pins [get_pins u_branch*/dac_idle_req]
+set_max_delay 888.8 -ignore_clock_latency -to $idle_pins
+set_false_path -hold -to $idle_pins
+
+# CAPTURE HANDSHAKE
+# The trigger flag goes to clk_orx and the done flag comes back, each through
+# its synchronizer.
+set trigger_sync [get_pins -hierarchical *u_trigger_sync*meta*/D]
+set_max_delay 888.8 -ignore_clock_latency -to $trigger_sync
+set_false_path -hold -to $trigger_sync
+set done_sync [get_pins -hierarchical *u_done_sync*meta*/D]
+set_max_delay 888.8 -ignore_clock_latency -to $done_sync
+set_false_path -hold -to $done_sync
+
+# The held branch and CAP_DELAY stay still from before the trigger flag
+# toggles until the clk_orx side has loaded them into orx_sel, its counter
+# and its state.
+set held_loads [get_pins -hierarchical {*u_capture_orx*orx_sel*/D *u_capture_orx*delay_count*/D *u_capture_orx*state*/D}]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to $held_loads
+set_false_path -hold -from [get_clocks clk_core] -to $held_loads
