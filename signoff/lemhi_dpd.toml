@@ -43,7 +43,6 @@ load_ff = 10
 name = "orx_data*"
 modes = ["shift"]
 input_ns = [0.0, 1.12]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -51,7 +50,6 @@ load_ff = 10
 name = "orx_sel*"
 modes = ["shift"]
 output_ns = [0.0, 0.445]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -59,7 +57,6 @@ load_ff = 10
 name = "dac*"
 modes = ["shift"]
 output_ns = [0.0, 0.405]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
