@@ -132,7 +132,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dpd_branch"
   ],
   "platform": "asap7",
   "flow": {
