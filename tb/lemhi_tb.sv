@@ -1565,6 +1565,8 @@ module lemhi_tb;
     apply_load(7, 4'h4);
     host_write(ADDR_LOAD_STATUS, 32'h0);
     check_register(ADDR_LOAD_STATUS, 32'h4, 32'h4);
+    host_write(ADDR_LOAD_STATUS, 32'h1C, 4'hE);
+    check_register(ADDR_LOAD_STATUS, 32'h4, 32'h4);
     host_write(ADDR_LOAD_STATUS, 32'h4);
     check_register(ADDR_LOAD_STATUS, 32'h1F, 32'h0);
 
@@ -1596,6 +1598,8 @@ module lemhi_tb;
     check_register(ADDR_LOAD_STATUS, 32'h7, 32'h1);
     request_load(5, 4'h2);
     check_register(ADDR_LOAD_STATUS, 32'h17, 32'h11);
+    host_write(ADDR_LOAD_STATUS, 32'h10, 4'hE);
+    check_register(ADDR_LOAD_STATUS, 32'h17, 32'h11);
     host_write(ADDR_LOAD_STATUS, 32'h10);
     check_register(ADDR_LOAD_STATUS, 32'h17, 32'h1);
 
@@ -1625,6 +1629,8 @@ module lemhi_tb;
     set_xbar(8'h1B);
     wait_load_done(1000.0);
     check_xbar_active();
+    check_register(ADDR_LOAD_STATUS, 32'h8, 32'h8);
+    host_write(ADDR_LOAD_STATUS, 32'h8, 4'hE);
     check_register(ADDR_LOAD_STATUS, 32'h8, 32'h8);
     host_write(ADDR_LOAD_STATUS, 32'h8);
     check_register(ADDR_LOAD_STATUS, 32'h1F, 32'h0);
@@ -1696,6 +1702,8 @@ module lemhi_tb;
     host_write(ADDR_CAP_CTRL, 32'h3);
     finish_capture(2, 8000.0);
     check_register(ADDR_CAP_CTRL, 32'h3, 32'h3);
+    host_write(ADDR_CAP_STATUS, 32'h100, 4'hD);
+    check_register(ADDR_CAP_STATUS, 32'h100, 32'h100);
     host_write(ADDR_CAP_STATUS, 32'h100);
     check_register(ADDR_CAP_STATUS, 32'h100, 32'h0);
     analyse_capture(2);
@@ -2195,6 +2203,20 @@ module lemhi_tb;
   endtask
 
   // HOST PORT RUN
+  task automatic check_underruns(int counts [4]);
+    for (int b = 0; b < 4; b++) check_register(ADDR_UNDERRUNS + 16'(4 * b), 32'hFFFF, 32'(counts[b]));
+  endtask
+
+  // Only this branch's valid drops. Its FIFO runs empty once and then waits for 8 words.
+  task automatic starve_branch(int branch, real starve_ns);
+    bit [3:0] running;
+    running = stream_on;
+    stream_on[branch] = 1'b0;
+    wait_ns(starve_ns);
+    stream_on = running;
+    wait_ns(150.0);
+  endtask
+
   task automatic write_read_same_cycle(bit [15:0] address, bit [31:0] value);
     bit        b_done;
     bit        r_done;
@@ -2248,6 +2270,8 @@ module lemhi_tb;
     bit [15:0] decode_errors [9];
     int        strobe_edge;
     bit [3:0]  slot_bits;
+    int        underruns [4];
+    int        starve_order [4];
 
     // Reset values
     check_register(ADDR_ID, 32'hFFFF_FFFF, 32'h4C44_5031);
@@ -2368,11 +2392,13 @@ module lemhi_tb;
     check_register(ADDR_EST_STATUS, 32'h103, 32'h100);
     host_write(ADDR_EST_STATUS, 32'h0);
     check_register(ADDR_EST_STATUS, 32'h100, 32'h100);
+    host_write(ADDR_EST_STATUS, 32'h100, 4'hD);
+    check_register(ADDR_EST_STATUS, 32'h100, 32'h100);
     host_write(ADDR_EST_STATUS, 32'h100);
     check_register(ADDR_EST_STATUS, 32'h100, 32'h0);
 
     // Underrun counters: each pause of the stream in a downlink slot is one underrun.
-    for (int i = 1; i <= 4; i++) begin
+    for (int i = 1; i <= 3; i++) begin
       stream_on = 4'hF;
       wait_ns(300.0);
       stream_on = 4'h0;
@@ -2380,10 +2406,45 @@ module lemhi_tb;
       wait_ns(50.0);
       check_register(ADDR_UNDERRUNS, 32'hFFFF, 32'(i));
     end
-    for (int b = 0; b < 4; b++) check_register(ADDR_UNDERRUNS + 16'(4 * b), 32'hFFFF, 32'd4);
+    underruns = '{3, 3, 3, 3};
+    check_underruns(underruns);
+
+    // Clearing writes, one with every strobe low
+    host_write(ADDR_UNDERRUNS + 16'd8, 32'hFFFF_FFFF);
+    underruns[2] = 0;
+    check_underruns(underruns);
+    host_write(ADDR_UNDERRUNS, 32'h0, 4'h0);
+    underruns[0] = 0;
+    check_underruns(underruns);
     host_write(ADDR_UNDERRUNS + 16'd4, 32'h0);
-    check_register(ADDR_UNDERRUNS + 16'd4, 32'hFFFF, 32'h0);
-    check_register(ADDR_UNDERRUNS + 16'd8, 32'hFFFF, 32'd4);
+    host_write(ADDR_UNDERRUNS + 16'd12, 32'h0);
+    underruns = '{0, 0, 0, 0};
+    check_underruns(underruns);
+
+    // One branch starved while the others run. Counts of 2 and 1 on each pair b and b^2 keep
+    // the counters apart, so a counter that follows another branch reads wrong.
+    stream_on = 4'hF;
+    wait_ns(300.0);
+    starve_order = '{0, 2, 1, 3};
+    foreach (starve_order[i]) begin
+      repeat (2 - i % 2) begin
+        starve_branch(starve_order[i], 150.0);
+        underruns[starve_order[i]]++;
+      end
+      check_underruns(underruns);
+    end
+
+    // Converter resets in traffic count nothing
+    dac_reset(2, 20);
+    wait_ns(200.0);
+    dac_reset(1, 14);
+    wait_ns(300.0);
+    check_underruns(underruns);
+    stream_on = 4'h0;
+    wait_drained(200.0);
+    wait_ns(50.0);
+    foreach (underruns[b]) underruns[b]++;
+    check_underruns(underruns);
 
     // Slot index sequence
     slot_bits = 4'b0101;

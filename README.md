@@ -11,14 +11,60 @@ controller that stops seven `clk_core` clock regions in uplink slots. The
 block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 `clk_dac3` and `clk_orx`.
 
-The design is **not signed off**. The current state is the trial netlist: RTL,
-testbench, constraints and both levels placed.
+![lemhi_dpd placed](doc/images/lemhi_dpd_placed.png)
+
+The top after detailed placement (run 002): the four partitions (blue) along
+the south edge, the table store upright at the west end, the capture and
+accumulator SRAMs (orange) along the north edge, top cells green and flops dark
+blue.
+
+**The design is not signed off.** It stands at the trial netlist: RTL,
+testbench, constraints and both levels placed at full size. Clock trees,
+routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
-Figures will be filled in from the runs listed in `runs/`.
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| placed setup slack at SS, partition (5% OCV, uncertainty, scan, gates) | within 5% of 888.8 ps (-44 ps) | WNS_BRANCH | 002, COMMIT_PLACE |
+| placed setup slack at SS, top | within 5% of 888.8 ps (-44 ps) | WNS_TOP | 002, COMMIT_PLACE |
+| signed-off setup and hold, SS and FF, both modes | 0 ps | not run yet | |
+| converter underruns on the workload | 0 | 0 | bench `test=workload`, BENCH_COMMIT |
+| dropped samples on the workload | 0 | 0 | bench `test=workload`, BENCH_COMMIT |
+| estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, BENCH_COMMIT |
+| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 by design; the bench checks the sample boundaries | bench `test=strobes`, BENCH_COMMIT |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 by design; every pair checked bit-exact | bench `test=datapath`, BENCH_COMMIT |
+| partition cells | about 26,000 | CELLS_BRANCH placed at `TABLE_DEPTH` 16 (missed) | 002, COMMIT_PLACE |
+| top cells | about 17,000 | CELLS_TOP placed (missed) | 002, COMMIT_PLACE |
+| partition utilization | 58% | UTIL_BRANCH | 002, COMMIT_PLACE |
+| top utilization | 52% | UTIL_TOP (missed) | 002, COMMIT_PLACE |
+| outline | about 2:1 | OUTLINE | 002, COMMIT_PLACE |
+| SLVT share of cells | at most 28% | 0% (LVT only) | 002, COMMIT_PLACE |
+| clock insertion, skew, `clk_axi` alignment, `clk_dac` | see the specification | not measured (no clock tree yet) | |
+| uplink power over full load | at most 15% | not measured yet | |
+| static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
+| RTL coverage, lines and branches | 90% | COVERAGE | COVERAGE_RUN |
+| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | MUTANTS_RUN |
 
-## Layout
+Open items with their figures are listed in `signoff/pending`; the runs that
+decided something are recorded in `runs/`.
+
+## Closed and open
+
+Closed: the specification, interface note and review table; the RTL of both
+levels at full size; the reference model and a ten-run testbench that passes
+on the RTL; constraints for both modes at both levels; both levels placed
+within 5% of the period; early sign-off of both levels (lock, sdc,
+constrained, exceptions, taps).
+
+Open:
+- clock trees, routing, GDS, views from the routed partition and the whole
+  sign-off run;
+- the planned sizes (the partition is about 2.4 times the plan at the smallest
+  accepted table depth) and the top utilization (34% against 52%);
+- the relative latency between branches across downlink runs (DR-16);
+- the project's own scripts for flat timing, clock plan figures, power ratio,
+  IR split and the four-state and scan shift simulations.
 
 ## Using the repository
 
@@ -27,15 +73,20 @@ The test command is
     make ci
 
 which CI runs from `.ci/run`. It needs the tools of the chip machine image:
-`signoff` (the project's sign-off command, needed for every check), Yosys with
-read_slang, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7
-platform, Verilator and Icarus Verilog.
+`signoff`, the project's sign-off command, which judges every check; Yosys with
+read_slang; OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7
+platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
+`signoff` counts as signed off.
 
-| target | what it builds |
+| target | what it does |
 |---|---|
-| `make ci` | sign-off checks of the sources (lock, design, bench), the partition through global placement, early sign-off of both levels and the floorplan check |
+| `make ci` | sign-off of the sources (lock, design, bench, mutants), the partition through placement with the floorplan and scan check and its fault case, the partition's views, the top's synthesis and early sign-off of both levels |
 | `make branch-place` | `dpd_branch` from synthesis to detailed placement in `build/branch` |
+| `make branch-views` | the partition's LEF and one Liberty view per corner |
 | `make top-place` | `lemhi_dpd` from synthesis to detailed placement in `build/top` |
+
+`build/` is a local folder (a link to a cache folder on the development
+machines) and is never committed.
 
 ## Documents
 
