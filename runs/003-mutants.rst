@@ -13,7 +13,7 @@ all modules and 20 more in control logic, and runs the ten bench runs on each.
    * - first bench (commit 5ec912e)
      - 25 of 30
      - passed
-   * - with the survivors answered (commit COMMIT_TB)
+   * - with the survivors answered (commit a6d6b81)
      - 27 of 30
      - 19 of 20
 

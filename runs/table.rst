@@ -27,3 +27,23 @@ standard-cell area in um2.
      -
      -
      - 6,023
+   * - 002
+     - c98dc8e
+     - dpd_branch
+     - detailed placement
+     - -26.6
+     - -439.7
+     - +21.6
+     -
+     -
+     - 7,383
+   * - 002
+     - c98dc8e
+     - lemhi_dpd
+     - detailed placement
+     - -11.7
+     - -29.1
+     - +36.7
+     -
+     -
+     - 3,921

@@ -78,11 +78,12 @@ proc reaches_port {net port depth} {
 set targets {
   dpd_branch {
     utilization 0.58 signal_layer M5 supply_layer M5 halo 0.0
-    south {clk_dac dac_rst_n dac_tdata* dac_tvalid} partitions {}
+    south {clk_dac dac_rst_n dac_tdata* dac_tvalid} east {} partitions {}
   }
   lemhi_dpd {
     utilization 0.52 signal_layer M7 supply_layer M9 halo 2.0
-    south {clk_dac* rst_dac* dac*_tdata* dac*_tvalid} partitions {dpd_branch}
+    south {clk_dac* rst_dac* dac*_tdata* dac*_tvalid}
+    east {orx_data* orx_sel* clk_orx rst_orx_n} partitions {dpd_branch}
   }
 }
 if {![dict exists $targets $level]} {
@@ -125,7 +126,7 @@ if {$stage eq "placed"} {
   set die [$block getDieArea]
 
   # PIN SIDES
-  # South ports sit on the bottom edge, all others on the top edge.
+  # South and east ports sit on their edges, all others on the north edge.
   set wrong {}
   set pins 0
   foreach bterm [$block getBTerms] {
@@ -133,19 +134,21 @@ if {$stage eq "placed"} {
       continue
     }
     set name [$bterm getName]
-    set south 0
-    foreach pattern [dict get $target south] {
-      if {[string match $pattern $name]} {
-        set south 1
+    set side north
+    foreach edge {south east} {
+      foreach pattern [dict get $target $edge] {
+        if {[string match $pattern $name]} {
+          set side $edge
+        }
       }
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         incr pins
-        if {$south} {
-          set ok [expr {[$box yMin] == [$die yMin]}]
-        } else {
-          set ok [expr {[$box yMax] == [$die yMax]}]
+        switch $side {
+          south {set ok [expr {[$box yMin] == [$die yMin]}]}
+          east {set ok [expr {[$box xMax] == [$die xMax]}]}
+          default {set ok [expr {[$box yMax] == [$die yMax]}]}
         }
         if {!$ok} {
           lappend wrong $name

@@ -26,25 +26,25 @@ routing, GDS and the whole sign-off run are still to come.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| placed setup slack at SS, partition (5% OCV, uncertainty, scan, gates) | within 5% of 888.8 ps (-44 ps) | WNS_BRANCH | 002, COMMIT_PLACE |
-| placed setup slack at SS, top | within 5% of 888.8 ps (-44 ps) | WNS_TOP | 002, COMMIT_PLACE |
+| placed setup slack at SS, partition (5% OCV, uncertainty, scan, gates) | within 5% of 888.8 ps (-44 ps) | -26.6 ps (TNS -439.7 ps, hold +21.6 ps, ideal clocks) | 002, c98dc8e |
+| placed setup slack at SS, top | within 5% of 888.8 ps (-44 ps) | -11.7 ps (TNS -29.1 ps, hold +36.7 ps, ideal clocks) | 002, c98dc8e |
 | signed-off setup and hold, SS and FF, both modes | 0 ps | not run yet | |
-| converter underruns on the workload | 0 | 0 | bench `test=workload`, BENCH_COMMIT |
-| dropped samples on the workload | 0 | 0 | bench `test=workload`, BENCH_COMMIT |
-| estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, BENCH_COMMIT |
-| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 by design; the bench checks the sample boundaries | bench `test=strobes`, BENCH_COMMIT |
-| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 by design; every pair checked bit-exact | bench `test=datapath`, BENCH_COMMIT |
-| partition cells | about 26,000 | CELLS_BRANCH placed at `TABLE_DEPTH` 16 (missed) | 002, COMMIT_PLACE |
-| top cells | about 17,000 | CELLS_TOP placed (missed) | 002, COMMIT_PLACE |
-| partition utilization | 58% | UTIL_BRANCH | 002, COMMIT_PLACE |
-| top utilization | 52% | UTIL_TOP (missed) | 002, COMMIT_PLACE |
-| outline | about 2:1 | OUTLINE | 002, COMMIT_PLACE |
-| SLVT share of cells | at most 28% | 0% (LVT only) | 002, COMMIT_PLACE |
+| converter underruns on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
+| dropped samples on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
+| estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, a6d6b81 |
+| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 by design; the bench checks the sample boundaries | bench `test=strobes`, a6d6b81 |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 by design; every pair checked bit-exact | bench `test=datapath`, a6d6b81 |
+| partition cells | about 26,000 | 63,540 (57,362 at synthesis) placed at `TABLE_DEPTH` 16 (missed) | 002, c98dc8e |
+| top cells | about 17,000 | 34,389 placed (missed) | 002, c98dc8e |
+| partition utilization | 58% | 58.0% after the scan swap | 002, c98dc8e |
+| top utilization | 52% | 34.1% (missed) | 002, c98dc8e |
+| outline | about 2:1 | 430.7 x 204.9 um (2.10:1), partitions 81.2 x 150.4 um | 002, c98dc8e |
+| SLVT share of cells | at most 28% | 0% (LVT only) | 002, c98dc8e |
 | clock insertion, skew, `clk_axi` alignment, `clk_dac` | see the specification | not measured (no clock tree yet) | |
 | uplink power over full load | at most 15% | not measured yet | |
 | static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
-| RTL coverage, lines and branches | 90% | COVERAGE | COVERAGE_RUN |
-| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | MUTANTS_RUN |
+| RTL coverage, lines and branches | 90% | 98.4% of lines, 98.1% of branches | 003, a6d6b81 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 003, a6d6b81 |
 
 Open items with their figures are listed in `signoff/pending`; the runs that
 decided something are recorded in `runs/`.
