@@ -36,3 +36,23 @@ check-floorplan-fault: build/branch/gplace.odb
 
 ci:
 	scripts/ci.sh
+
+# FLOW GATE
+# The partition's placement must have no unmatched constraint, unconstrained
+# endpoint, illegal macro or loose supply pin; the gate must fail on a
+# constraint that matches nothing. Shift mode is left to signoff's early run:
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
+# gated clk_dac flops show as unconstrained there though they are timed.
+BRANCH_GATE_ENV = BUILD_DIR=build/branch MACRO_LEFS= MACRO_LIBS= DESIGN=dpd_branch SLVT_ALLOWED=0 ODB=build/branch/gplace.odb
+
+.PHONY: flow-gate flow-gate-fault
+flow-gate: build/branch/gplace.odb
+	mkdir -p $(SIGNOFF_OUT)
+	$(BRANCH_GATE_ENV) SDC=constraints/dpd_branch_func.sdc scripts/flow_gate.sh $(SIGNOFF_OUT)/flow_gate_func.log
+
+flow-gate-fault: build/branch/gplace.odb
+	mkdir -p $(SIGNOFF_OUT)
+	if $(BRANCH_GATE_ENV) SDC=tests/cases/unmatched_constraint.sdc scripts/flow_gate.sh $(SIGNOFF_OUT)/flow_gate_fault.log; then \
+	  echo "flow-gate-fault: the gate passed a constraint that matches nothing"; exit 1; fi
+	grep -q "smp_tdata_spare" $(SIGNOFF_OUT)/flow_gate_fault.log
+	@echo "flow-gate-fault: the unmatched constraint was caught"

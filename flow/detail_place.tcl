@@ -13,6 +13,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 5
 detailed_placement
 optimize_mirroring
+global_connect
 
 check_placement -verbose
 check_power_grid -net VDD

@@ -69,4 +69,7 @@ set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
 report_tns
 
+# Port and repair buffers join the supplies.
+global_connect
+
 write_db $build/gplace.odb

@@ -36,6 +36,8 @@ fi
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step branch_gplace make branch-gplace
+step flow_gate make flow-gate
+step flow_gate_fault make flow-gate-fault
 step check_floorplan make check-floorplan
 step check_floorplan_fault make check-floorplan-fault
 
