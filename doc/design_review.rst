@@ -49,13 +49,14 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - A lag-search pass over nine lags around ``EST_LAG`` on the first 256
        samples, in the same nine-cycle schedule.
-     - ``test=estimator`` (``clk_orx`` phase moved between captures)
+     - ``test=capture`` (``clk_orx`` phase moved between captures, lag search
+       at each)
    * - DR-5
      - 100 samples at magnitude 8,192 in one bin sum to 6.7e9, beyond a signed
        32-bit field.
      - serious
      - Each product is rounded by 11 bits before it is added.
-     - ``test=capture`` (full-scale constant envelope into one bin)
+     - ``test=estimator`` (full-scale constant envelope into the top bin)
    * - DR-6
      - The idle request reaches ``clk_dac`` after 2 or 3 edges at random, so
        the FIFO fill random-walks over many slots.
@@ -127,7 +128,9 @@ runs are named by their plusargs (``test=NAME``).
      - After its first stopped edge the branch region runs 12 more cycles with
        the ingress valid blocked, and the idle request is raised only then.
        Ingress valids are blocked whenever the branch does not transmit.
-     - ``test=fifo``, ``test=strobes``
+     - ``test=strobes`` (samples around every stop and restore, and a load
+       that reopens branch 0 in the uplink slot), ``test=fifo`` (twelve
+       downlink runs without an underrun)
    * - DR-16
      - Each FIFO restarts independently with a latency that varies by one
        ``clk_dac`` cycle, so the delay between branches changes from one
@@ -146,7 +149,8 @@ runs are named by their plusargs (``test=NAME``).
      - ``status_dac_rst`` requests the branch region while the write side is
        held in reset, and the read side stays in reset until the write side's
        synchronized reset is released.
-     - ``test=fifo`` (converter reset in uplink), ``test=resets_other``
+     - ``test=resets_other`` (converter resets in traffic and in an uplink
+       slot)
    * - DR-18
      - A capture abandoned by a time-out keeps running on ``clk_orx``; its
        done flag arrives during the next capture and completes it with data
@@ -163,7 +167,8 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - Macros only at R0, R180, MX or MY. The partitions are narrower and
        taller, and the 256x128 SRAMs stand upright at the west end.
-     - the floorplan scripts and the placement check in CI
+     - the floorplan scripts; ``scripts/check_floorplan.tcl`` and
+       ``scripts/flow_gate.tcl`` fail on any other orientation
    * - DR-20
      - A stopping strobe removes one loader edge while a host table write is
        under way, so the write can be lost, answered late or merged with old
@@ -172,4 +177,5 @@ runs are named by their plusargs (``test=NAME``).
      - Four-phase request and acknowledge between the register file and
        every gated region, and the whole read-modify-write inside the loader
        region.
-     - ``test=strobes`` (strobes during host accesses to all three regions)
+     - ``test=strobes`` (a strobe at 14 offsets during host accesses to the
+       table store, the accumulators and the captures)
