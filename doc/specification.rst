@@ -373,58 +373,54 @@ taller than the first estimate of 67 x 91 um. For that area the new shape is
 57 x 107 um, and we keep its aspect ratio.
 
 Partition. The core holds the synthesized cells at 58%, each flop counted at
-the size of the scan flop that replaces it. For now we take about 6,000 um2 of
-standard cells at ``TABLE_DEPTH`` 16 after scan insertion and repair. This is
-an estimate, to be replaced by the figure of the placed partition, and every
-size below moves with it.
+the size of the scan flop that replaces it. The figures below come from the
+synthesis of run 002 at ``TABLE_DEPTH`` 16.
 
 =============  =====================  ==================================================
 quantity       value                  derivation
 =============  =====================  ==================================================
-cells          6,000 um2              estimate at ``TABLE_DEPTH`` 16
-core           74.30 x 139.32 um      6,000 / 0.58 = 10,345 um2 at 57:107, sites and rows
-die            76.46 x 141.48 um      four rows (1.08 um) of margin on each side
+cells          6,796 um2              synthesized cells, flops at their scan size
+core           79.056 x 148.230 um    6,796 / 0.58 = 11,718 um2 at 57:107, sites and rows
+die            81.216 x 150.390 um    four rows (1.08 um) of margin on each side
 =============  =====================  ==================================================
 
-At the old 67:91 aspect the same partitions would be 89.4 x 120.7 um, the top
-about 464 x 176 um (2.6:1), and the core barely taller than two stacked table
-SRAMs.
+The margin keeps the M5 signal pins clear of the M5 straps, which end at the
+core. At the old 67:91 aspect the same partition would be about 94 x 128 um
+and the top about 480 x 180 um.
 
 Top. The core width is the west column (two SRAM widths and a 20 um loader
 lane, 53.44 um), a 12 um channel, and the row of four partitions with three
-12 um channels (341.86 um), which gives 407.38 um on the site grid. The core
-height is the largest of three bounds:
+12 um channels, which gives 426.384 um on the site grid. The core height is
+the largest of three bounds:
 
 ==============================================================  ==================
 bound                                                           core height (um)
 ==============================================================  ==================
-52% utilization, 3,500 um2 of top cells and 8,989 um2 of SRAM   165.2 (estimate)
+52% utilization, 3,484 um2 of top cells and 8,989 um2 of SRAM   170.8
 two table SRAMs stacked in the west column                      172.0
-partition row, 2 um halo, band for the 42 um capture SRAMs      191.5
+partition row, 2 um halo, band for the 42 um capture SRAMs      200.6
 ==============================================================  ==================
 
 Utilization at the top is standard-cell and macro area over the core less the
-four partition footprints (43,273 um2). The top cell area is an estimate from
-a first synthesis, with scan flops counted.
+four partition footprints (48,856 um2).
 
 =================  ===========================================
-quantity           value (all derived from estimates)
+quantity           value (run 002)
 =================  ===========================================
-core               407.38 x 191.70 um
-die                411.70 x 196.02 um (2.16 um margins), 2.10:1
-band height        50.22 um
-free area          34,821 um2
-utilization        36%
+core               426.384 x 200.610 um
+die                430.704 x 204.930 um (2.16 um margins), 2.10:1
+band height        about 48 um
+free area          36,681 um2
+utilization        34.0%
 =================  ===========================================
 
-At 52% the band would be 23.7 um tall. That fits neither the 256x64 SRAMs
+At 52% the band would be about 18 um tall. That fits neither the 256x64 SRAMs
 (42 um) nor the register files (33.6 um), and the core would be lower than the
 stacked table SRAMs. The macro heights therefore set the outline, not the
-cells. A band only as tall as the register files would still give 42%, and 52%
-would need about 9,100 um2 of top logic. Logic is never added to reach a size,
-so the 52% target is listed as missed with this reason until the placed
-figures replace the estimates. In the 50.22 um band a 256x64 SRAM and its
-2 um halo leave 6.2 um of rows below it, and a register file leaves 14.6 um.
+cells. Reaching 52% would need about 6,600 um2 more of top logic, and logic is
+never added to reach a size, so the 52% target is listed as missed with this
+reason. The partitions are 2.4 times the planned cells, which is why the
+outline is about 431 x 205 um and not 310 x 155 um.
 
 Placement, from west to east:
 
