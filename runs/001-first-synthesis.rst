@@ -35,4 +35,7 @@ on the mapping that timing closure needs.
 
 The top's own logic came to about 4,500 cells for the control units and
 14,500 for capture and estimator (unit synthesis with ABC mapping, macros as
-black boxes), against the plan's 17,000 for the whole top.
+black boxes), against the plan's 17,000 for the whole top. The first ORFS
+synthesis of the top (commit 2ddb059, Booth multipliers and ABC's delay
+script, the partition as a black box) gave 29,379 cells, the 14 SRAMs and four
+partitions included.
