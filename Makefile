@@ -7,3 +7,4 @@ help:
 	@echo "branch-synth branch-floorplan branch-pdn branch-scan branch-gplace branch-dplace branch-place branch-views"
 	@echo "top-synth top-floorplan top-pdn top-scan top-gplace top-dplace top-place"
 include checks.mk
+include mk/latency.mk

@@ -34,6 +34,10 @@ else
   failures+=(mutants)
 fi
 
+# LATENCY TARGETS ON THE RTL
+step latency make latency
+step latency_fault make latency-fault
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step branch_gplace make branch-gplace
 step flow_gate make flow-gate
