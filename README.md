@@ -32,8 +32,8 @@ routing, GDS and the whole sign-off run are still to come.
 | converter underruns on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
 | dropped samples on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
 | estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, a6d6b81 |
-| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 by design; the bench checks the sample boundaries | bench `test=strobes`, a6d6b81 |
-| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 by design; every pair checked bit-exact | bench `test=datapath`, a6d6b81 |
+| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency`, e56898e |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 from the port (coupled register loaded 2 edges after the top's ingress register) for every pair | `make latency`, e56898e |
 | partition cells | about 26,000 | 63,540 (57,362 at synthesis) placed at `TABLE_DEPTH` 16 (missed) | 002, c98dc8e |
 | top cells | about 17,000 | 34,389 placed (missed) | 002, c98dc8e |
 | partition utilization | 58% | 58.0% after the scan swap | 002, c98dc8e |
