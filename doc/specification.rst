@@ -633,22 +633,61 @@ cycle (period less uncertainty) is split between the partition and the top.
 The external delay below is the part the partition leaves to the top and the
 other end of the path.
 
-==========================  =========  ================  ===========================================
-ports                       direction  external (ps)     path through the top
-==========================  =========  ================  ===========================================
-``smp_*``                   input      300               ingress register right above the partition
-``xbar_out_*``              output     660               4:1 select and up to three partition widths
-``xbar_in_*``               input      710               the same path, seen from the destination
-``tbl_*``                   input      600               loader at the west end, about 300 um away
-``cfg_mute``                input      400               loader register to the combiner
-``act_*``                   output     600               capture registers in the band
-``core_rst_n``              input      600               reset synchronizer at the clock root
-``dac_idle_req``            input      400               idle request register at the top
-``status_dac_rst``          output     600               synchronizer on the ungated clock
-``status_underrun``         output     600               synchronizer on the ungated clock
-``dac_tdata``, ``dac_tvalid``  output  455 (pin)         the top's 405 ps plus its 50 ps of wire
-``scan_*``                  both       400               scan path of the tester's 10 ns
-==========================  =========  ================  ===========================================
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - external (ps)
+     - path through the top
+   * - ``smp_*``
+     - input
+     - 300
+     - ingress register right above the partition
+   * - ``xbar_out_*``
+     - output
+     - 660
+     - 4:1 select and up to three partition widths
+   * - ``xbar_in_*``
+     - input
+     - 710
+     - the same path, seen from the destination
+   * - ``tbl_*``
+     - input
+     - 600
+     - loader at the west end, about 300 um away
+   * - ``cfg_mute``
+     - input
+     - 400
+     - loader register to the combiner
+   * - ``act_*``
+     - output
+     - 600
+     - capture registers in the band
+   * - ``core_rst_n``
+     - input
+     - 600
+     - reset synchronizer at the clock root
+   * - ``dac_idle_req``
+     - input
+     - 400
+     - idle request register at the top
+   * - ``status_dac_rst``
+     - output
+     - 600
+     - synchronizer on the ungated clock
+   * - ``status_underrun``
+     - output
+     - 600
+     - synchronizer on the ungated clock
+   * - ``dac_tdata``, ``dac_tvalid``
+     - output
+     - 455 (pin)
+     - the top's 405 ps plus its 50 ps of wire
+   * - ``scan_*``
+     - both
+     - 400
+     - scan path of the tester's 10 ns
 
 The crossbar path is the tightest. The source partition keeps 204 ps from its
 input register to ``xbar_out`` and the destination 154 ps from ``xbar_in`` to
