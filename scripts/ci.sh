@@ -34,6 +34,10 @@ else
   failures+=(mutants)
 fi
 
+# FOUR-STATE RESET CHECK
+step four_state make four-state
+step four_state_fault make four-state-fault
+
 # LATENCY TARGETS ON THE RTL
 step latency make latency
 step latency_fault make latency-fault

@@ -1,0 +1,45 @@
+# OWN CHECKS
+# The short simulations that signoff does not run. Each fault target feeds its
+# check a broken input and fails unless the check fails on it.
+OWN_CHECKS_OUT ?= build/checks
+SCAN_BRANCH_ODB ?= build/branch/dplace.odb
+SCAN_TOP_ODB ?= build/top/dplace.odb
+SCAN_BRANCH_CHAINS = clk_core 0 clk_dac 1
+SCAN_TOP_CHAINS = clk_core 8 clk_axi 9 clk_orx 10 \
+  u_branch0:0 0 u_branch0:1 1 u_branch1:0 2 u_branch1:1 3 \
+  u_branch2:0 4 u_branch2:1 5 u_branch3:0 6 u_branch3:1 7
+
+.PHONY: four-state four-state-fault scan-shift scan-shift-fault
+
+four-state:
+	scripts/four_state_reset.sh rtl $(OWN_CHECKS_OUT)/four_state
+
+# A copy of the RTL in which axi_bvalid has lost its reset must fail.
+four-state-fault:
+	rm -rf $(OWN_CHECKS_OUT)/lost_reset
+	mkdir -p $(OWN_CHECKS_OUT)/lost_reset
+	cp -r rtl $(OWN_CHECKS_OUT)/lost_reset/rtl
+	patch -d $(OWN_CHECKS_OUT)/lost_reset/rtl -p1 < tests/cases/lost_reset.patch
+	if scripts/four_state_reset.sh $(OWN_CHECKS_OUT)/lost_reset/rtl $(OWN_CHECKS_OUT)/lost_reset \
+	  > $(OWN_CHECKS_OUT)/lost_reset.log; then \
+	  echo "four-state-fault: the check passed a flop without reset"; exit 1; fi
+	grep -q "axi_bvalid is x" $(OWN_CHECKS_OUT)/lost_reset.log
+	@echo "four-state-fault: the lost reset was caught"
+
+# The top links the partition netlist of the first run, so that chains 0 to 7
+# are shifted through the top's ports as well.
+scan-shift: $(SCAN_BRANCH_ODB) $(SCAN_TOP_ODB)
+	scripts/scan_shift.sh $(SCAN_BRANCH_ODB) $(OWN_CHECKS_OUT)/scan_branch '$(SCAN_BRANCH_CHAINS)'
+	PARTITION_RUN=$(OWN_CHECKS_OUT)/scan_branch \
+	  scripts/scan_shift.sh $(SCAN_TOP_ODB) $(OWN_CHECKS_OUT)/scan_top '$(SCAN_TOP_CHAINS)'
+
+# A partition whose clk_core chain skips one flop must fail.
+scan-shift-fault: $(SCAN_BRANCH_ODB)
+	mkdir -p $(OWN_CHECKS_OUT)/broken_chain
+	ODB=$(SCAN_BRANCH_ODB) BAD_ODB=$(OWN_CHECKS_OUT)/broken_chain/broken_chain.odb \
+	  openroad -no_init -no_splash -exit tests/cases/broken_chain.tcl
+	if scripts/scan_shift.sh $(OWN_CHECKS_OUT)/broken_chain/broken_chain.odb $(OWN_CHECKS_OUT)/broken_chain \
+	  '$(SCAN_BRANCH_CHAINS)' > $(OWN_CHECKS_OUT)/broken_chain.log; then \
+	  echo "scan-shift-fault: the check passed a broken chain"; exit 1; fi
+	grep -q "^scan_shift: chain 0, .*, fail$$" $(OWN_CHECKS_OUT)/broken_chain.log
+	@echo "scan-shift-fault: the broken chain was caught"
