@@ -21,4 +21,4 @@ if [ -n "$findings" ]; then
   echo "flow_gate: $(echo "$findings" | wc -l) findings"
   exit 1
 fi
-echo "flow_gate: no unmatched constraint, no unconstrained endpoint, legal placement, supplies connected"
+echo "flow_gate: no unmatched constraint, no unconstrained endpoint, legal macros, supplies connected"
