@@ -43,6 +43,8 @@ routing, GDS and the whole sign-off run are still to come.
 | clock insertion, skew, `clk_axi` alignment, `clk_dac` | see the specification | not measured (no clock tree yet) | |
 | uplink power over full load | at most 15% | not measured yet | |
 | static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
+| control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state`, 4301387 |
+| scan shift through every chain | all pass | partition 3,725 and 45 flops, top 1,964, 95 and 92, partitions' chains through the top | `make scan-shift` on run 002 databases, 4301387 |
 | RTL coverage, lines and branches | 90% | 98.4% of lines, 98.1% of branches | 003, a6d6b81 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 003, a6d6b81 |
 
@@ -63,8 +65,8 @@ Open:
 - the planned sizes (the partition is about 2.4 times the plan at the smallest
   accepted table depth) and the top utilization (34% against 52%);
 - the relative latency between branches across downlink runs (DR-16);
-- the project's own scripts for flat timing, clock plan figures, power ratio,
-  IR split and the four-state and scan shift simulations.
+- the project's own scripts for flat timing, clock plan figures, power ratio
+  and IR split.
 
 ## Using the repository
 
@@ -80,10 +82,15 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off of the sources (lock, design, bench, mutants), the partition through placement with the floorplan and scan check and its fault case, the partition's views, the top's synthesis and early sign-off of both levels |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the partition's views, the top's synthesis and early sign-off of both levels |
 | `make branch-place` | `dpd_branch` from synthesis to detailed placement in `build/branch` |
 | `make branch-views` | the partition's LEF and one Liberty view per corner |
 | `make top-place` | `lemhi_dpd` from synthesis to detailed placement in `build/top` |
+| `make scan-shift` | shift through every chain of both placed levels (about 6 minutes, not in CI) |
+| `make four-state`, `make latency` | the four-state reset simulation and the latency check alone |
+
+Each project check has a `-fault` twin that feeds it a broken input from
+`tests/cases/` and fails unless the check fails.
 
 `build/` is a local folder (a link to a cache folder on the development
 machines) and is never committed.
