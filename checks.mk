@@ -56,3 +56,17 @@ flow-gate-fault: build/branch/gplace.odb
 	  echo "flow-gate-fault: the gate passed a constraint that matches nothing"; exit 1; fi
 	grep -q "smp_tdata_spare" $(SIGNOFF_OUT)/flow_gate_fault.log
 	@echo "flow-gate-fault: the unmatched constraint was caught"
+
+# SLVT SHARE
+.PHONY: slvt-share slvt-share-fault
+slvt-share: build/branch/dplace.odb build/top/dplace.odb
+	ODB=build/branch/dplace.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	ODB=build/top/dplace.odb LEVEL=lemhi_dpd openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# A partition with every LVT cell swapped to SLVT must fail.
+slvt-share-fault: build/branch/dplace.odb
+	mkdir -p $(SIGNOFF_OUT)
+	ODB=build/branch/dplace.odb BAD_ODB=$(SIGNOFF_OUT)/slvt_swap.odb openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl
+	if ODB=$(SIGNOFF_OUT)/slvt_swap.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl; then \
+	  echo "slvt-share-fault: the check passed an SLVT partition"; exit 1; fi
+	@echo "slvt-share-fault: the SLVT partition was caught"
