@@ -39,7 +39,7 @@ routing, GDS and the whole sign-off run are still to come.
 | partition utilization | 58% | 58.0% after the scan swap | 002, c98dc8e |
 | top utilization | 52% | 34.1% (missed) | 002, c98dc8e |
 | outline | about 2:1 | 430.7 x 204.9 um (2.10:1), partitions 81.2 x 150.4 um | 002, c98dc8e |
-| SLVT share of cells | at most 28% | 0% (LVT only) | 002, c98dc8e |
+| SLVT share of cells | at most 28% | 0% at both levels (LVT only) | `make slvt-share` on run 002, 4e2c750 |
 | clock insertion, skew, `clk_axi` alignment, `clk_dac` | see the specification | not measured (no clock tree yet) | |
 | uplink power over full load | at most 15% | not measured yet | |
 | static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
