@@ -10,3 +10,4 @@ help:
 include checks.mk
 include mk/latency.mk
 include mk/own_checks.mk
+include mk/power.mk
