@@ -32,16 +32,39 @@ build/$(1)/synth.v: $(RTL) flow/$(2)/config.mk $(wildcard constraints/$(2)_*.sdc
 endef
 
 # STAGES
-# Each stage reads the database of the one before from build/LEVEL.
+# Each stage reads the database of the one before from build/LEVEL. The sixth
+# argument adds settings of that stage alone.
 define stage
 build/$(1)/$(2).odb: build/$(1)/$(3) flow/$(4) flow/setup.tcl $(5)
 	mkdir -p build/$(1)/logs
-	$$($(1)_ENV) $(OPENROAD) flow/$(4) 2>&1 | tee build/$(1)/logs/$(2).log
+	$$($(1)_ENV) $(6) $(OPENROAD) flow/$(4) 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
+# A timing report of a stage, at the slow corner or at the one named.
 define timing
-build/$(1)/reports/$(2)_timing.rpt: build/$(1)/$(2).odb flow/timing.tcl $(3)
-	$$($(1)_ENV) STAGE=$(2) $(OPENROAD) flow/timing.tcl 2>&1 | tee build/$(1)/logs/$(2)_timing.log
+build/$(1)/reports/$(2)$(if $(4),_$(4))_timing.rpt: build/$(1)/$(2).odb flow/timing.tcl $(3)
+	$$($(1)_ENV) STAGE=$(2) $(if $(4),LIB_CORNER=$(4)) $(OPENROAD) flow/timing.tcl 2>&1 | tee build/$(1)/logs/$(2)$(if $(4),_$(4))_timing.log
+endef
+
+# The routed database, its DEF, netlist and parasitics, then the GDS streamed
+# from the DEF with the platform's layer map. KLayout finds the LEFs relative
+# to the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+define final
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl flow/setup.tcl
+	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/logs/final.log
+
+build/$(1)/final.gds: build/$(1)/final.def
+	mkdir -p build/$(1)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$(1)/objects/klayout.lyt --lef-files $(CELL_LEFS) $(3) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(2) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
 endef
 
 # PARTITION
@@ -69,20 +92,46 @@ branch-gplace: build/branch/gplace.odb build/branch/reports/gplace_timing.rpt
 branch-dplace: build/branch/dplace.odb build/branch/reports/dplace_timing.rpt
 branch-place: branch-dplace
 
+# PARTITION CLOCK TREE AND ROUTING
+# Repair after the tree and at global route sees the slow and fast corners
+# together. The multipliers missed setup by about 40 ps once the tree was
+# built, so repair at global route may swap critical cells to SLVT, within
+# the 28% limit. The partition routes up to M5, its clocks on M4 and M5.
+BRANCH_REPAIR = CORNERS='SS FF'
+branch_ENV += TOP_LAYER=M5 CLOCK_LAYERS=M4-M5 LAYER_ADJUSTMENTS='M2 0.25 M3 0.25 M4 0.25 M5 0.25'
+
+$(eval $(call stage,branch,cts,dplace.odb,dpd_branch/cts.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR)))
+$(eval $(call stage,branch,groute,cts.odb,global_route.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR) SLVT_ALLOWED=1))
+$(eval $(call stage,branch,route,groute.odb,detail_route.tcl))
+$(eval $(call final,branch,dpd_branch,,))
+$(eval $(call timing,branch,cts,$(BRANCH_SDC)))
+$(eval $(call timing,branch,groute,$(BRANCH_SDC)))
+$(eval $(call timing,branch,final,$(BRANCH_SDC) build/branch/final.spef,SS))
+$(eval $(call timing,branch,final,$(BRANCH_SDC) build/branch/final.spef,FF))
+
+.PHONY: branch-cts branch-groute branch-route branch-final
+branch-cts: build/branch/cts.odb build/branch/reports/cts_timing.rpt
+branch-groute: build/branch/groute.odb build/branch/reports/groute_timing.rpt
+branch-route: build/branch/route.odb
+branch-final: build/branch/final.odb build/branch/final.gds \
+  build/branch/reports/final_SS_timing.rpt build/branch/reports/final_FF_timing.rpt
+
 # PARTITION VIEWS
-# LEF and Liberty of the placed partition for the top, one corner a session.
-build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib &: build/branch/dplace.odb flow/abstract.tcl
+# LEF and Liberty of the placed partition for the top, one corner a session,
+# from the SDC without port drivers. Views of the routed partition replace
+# them once the top is built on it.
+BRANCH_VIEW = build/branch/dplace.odb flow/abstract.tcl constraints/dpd_branch_views.sdc
+build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib &: $(BRANCH_VIEW)
 	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=SS $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_SS.log
-build/branch/dpd_branch_TT.lib: build/branch/dplace.odb flow/abstract.tcl
+build/branch/dpd_branch_TT.lib: $(BRANCH_VIEW)
 	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=TT $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_TT.log
-build/branch/dpd_branch_FF.lib: build/branch/dplace.odb flow/abstract.tcl
+build/branch/dpd_branch_FF.lib: $(BRANCH_VIEW)
 	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=FF $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_FF.log
 
 .PHONY: branch-views
 branch-views: build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib build/branch/dpd_branch_TT.lib build/branch/dpd_branch_FF.lib
 
 # TOP
-PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SRAMS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 top_ENV = DESIGN=lemhi_dpd BUILD_DIR=build/top SDC=constraints/lemhi_dpd_func.sdc \
   MACRO_LEFS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/dpd_branch.lef' \

@@ -1,0 +1,62 @@
+source flow/setup.tcl
+open_design $build/cts.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set reports $build/reports
+file mkdir $reports
+
+# LAYERS
+# Signals start on M2, since M1 carries the cell pins and rails.
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Any overflow left after the congestion passes stops the stage.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# The port budgets count from the mean register clock of the routed tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# REPAIR
+# Electrical and timing repair on the routed parasitics. Moved and new cells
+# are legalized, and only their nets are routed again.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rule and the library has no
+# diode, so a violation here could not be repaired and stops the stage.
+if {[check_antennas -report_file $reports/groute_antennas.rpt] > 0} {
+  error "global route: antenna violations"
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+puts [report_clock_arrivals]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+write_db $build/groute.odb
