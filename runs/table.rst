@@ -47,3 +47,13 @@ standard-cell area in um2.
      -
      -
      - 3,921
+   * - 005
+     - b6f6167
+     - dpd_branch
+     - routed, extracted, SS / FF
+     - -11.9
+     - -265.5
+     - -4.9 (FF)
+     - 0
+     - 0
+     - 7,521

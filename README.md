@@ -18,9 +18,10 @@ the south edge, the table store upright at the west end, the capture and
 accumulator SRAMs (orange) along the north edge, top cells green and flops dark
 blue.
 
-**The design is not signed off.** It stands at the trial netlist: RTL,
-testbench, constraints and both levels placed at full size. Clock trees,
-routing, GDS and the whole sign-off run are still to come.
+**The design is not signed off.** Both levels are placed at full size, and the
+partition is routed to GDS with its first whole sign-off run (run 005), which
+fails on slack, slew, crossings and the scan entries of the equivalence
+checks. The top's clock trees and routing are still to come.
 
 ## Targets and results
 
@@ -28,7 +29,8 @@ routing, GDS and the whole sign-off run are still to come.
 |---|---|---|---|
 | placed setup slack at SS, partition (5% OCV, uncertainty, scan, gates) | within 5% of 888.8 ps (-44 ps) | -26.6 ps (TNS -439.7 ps, hold +21.6 ps, ideal clocks) | 002, c98dc8e |
 | placed setup slack at SS, top | within 5% of 888.8 ps (-44 ps) | -11.7 ps (TNS -29.1 ps, hold +36.7 ps, ideal clocks) | 002, c98dc8e |
-| signed-off setup and hold, SS and FF, both modes | 0 ps | not run yet | |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup -11.9 ps, hold -4.9 ps, all on `xbar_in` to `neighbour_2` (missed) | 005, b6f6167 |
+| signed-off setup and hold of the top | 0 ps | not run yet | |
 | converter underruns on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
 | dropped samples on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
 | estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, a6d6b81 |
@@ -40,8 +42,10 @@ routing, GDS and the whole sign-off run are still to come.
 | top utilization | 52% | 34.1% (missed) | 002, c98dc8e |
 | outline | about 2:1 | 430.7 x 204.9 um (2.10:1), partitions 81.2 x 150.4 um | 002, c98dc8e |
 | SLVT share of cells | at most 28% | 0% at both levels (LVT only) | `make slvt-share` on run 002, 4e2c750 |
-| clock insertion, skew, `clk_axi` alignment, `clk_dac` | see the specification | not measured (no clock tree yet) | |
-| uplink power over full load | at most 15% | not measured yet | |
+| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 164 to 183 ps, 18.7 ps (SS) | 005, b6f6167 |
+| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 145 to 151 ps, 6.0 ps (SS) | 005, b6f6167 |
+| top clock insertion, skew, `clk_axi` alignment | see the specification | not measured (no top clock tree yet) | |
+| uplink power over full load | at most 15% | 1.5% (108.39 and 1.60 mW at TT; estimate: placed netlists, ideal clocks) | `make power-ratio`, 2918b07 |
 | static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state`, 4301387 |
 | scan shift through every chain | all pass | partition 3,725 and 45 flops, top 1,964, 95 and 92, partitions' chains through the top | `make scan-shift` on run 002 databases, 4301387 |
@@ -60,13 +64,15 @@ within 5% of the period; early sign-off of both levels (lock, sdc,
 constrained, exceptions, taps).
 
 Open:
-- clock trees, routing, GDS, views from the routed partition and the whole
-  sign-off run;
+- the partition's timing at its `xbar_in` port, slew in the tables, the
+  crossing and scan entries of its sign-off configuration;
+- the top's clock trees, routing and GDS, views from the routed partition and
+  the whole sign-off run of the top;
 - the planned sizes (the partition is about 2.4 times the plan at the smallest
   accepted table depth) and the top utilization (34% against 52%);
 - the relative latency between branches across downlink runs (DR-16);
-- the project's own scripts for flat timing, clock plan figures, power ratio
-  and IR split.
+- the project's own scripts for flat timing, clock plan figures and the IR
+  split; the power ratio on the routed design.
 
 ## Using the repository
 
@@ -84,7 +90,8 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 |---|---|
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the partition's views, the top's synthesis and early sign-off of both levels |
 | `make branch-place` | `dpd_branch` from synthesis to detailed placement in `build/branch` |
-| `make branch-views` | the partition's LEF and one Liberty view per corner |
+| `make branch-final` | the partition's clock trees, routing, fill, GDS and timing at SS and FF after extraction |
+| `make branch-views` | the partition's LEF and one Liberty view per corner (from the placed database, until the top moves to the routed one) |
 | `make top-place` | `lemhi_dpd` from synthesis to detailed placement in `build/top` |
 | `make scan-shift` | shift through every chain of both placed levels (about 6 minutes, not in CI) |
 | `make four-state`, `make latency` | the four-state reset simulation and the latency check alone |
