@@ -1,5 +1,5 @@
 Run 005: the partition routed, and its first whole sign-off run
-==============================================================
+===============================================================
 
 The partition went from the placement of run 002 through the clock trees,
 global and detailed routing, fill and GDS (``make branch-final``, eight
