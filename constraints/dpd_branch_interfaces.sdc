@@ -25,13 +25,14 @@ set_input_delay {*}$core -max 300 [get_ports {smp_tdata* smp_tvalid}]
 set_input_delay {*}$core -min 0 [get_ports {smp_tdata* smp_tvalid}]
 
 # CROSSBAR
-# The source partition keeps 204 ps and the destination 154 ps. The top gets
-# 506 ps for the 4:1 select, up to three partition widths of wire and 60 ps of
-# skew between the two branch regions.
+# The source partition keeps 204 ps and the destination 174 ps. The top gets
+# 486 ps for the 4:1 select, up to three partition widths of wire and 60 ps of
+# skew between the two branch regions. The source holds its output for 30 ps
+# after the mean clock, and the destination counts on it.
 set_output_delay {*}$core -max 660 [get_ports xbar_out_*]
-set_output_delay {*}$core -min 0 [get_ports xbar_out_*]
-set_input_delay {*}$core -max 710 [get_ports xbar_in_*]
-set_input_delay {*}$core -min 0 [get_ports xbar_in_*]
+set_output_delay {*}$core -min -30 [get_ports xbar_out_*]
+set_input_delay {*}$core -max 690 [get_ports xbar_in_*]
+set_input_delay {*}$core -min 30 [get_ports xbar_in_*]
 
 # TABLE LOAD
 # The loader at the top's west end reaches the far partition over about 300 um,

@@ -650,7 +650,7 @@ other end of the path.
      - 4:1 select and up to three partition widths
    * - ``xbar_in_*``
      - input
-     - 710
+     - 690
      - the same path, seen from the destination
    * - ``tbl_*``
      - input
@@ -690,7 +690,19 @@ other end of the path.
      - scan path of the tester's 10 ns
 
 The crossbar path is the tightest. The source partition keeps 204 ps from its
-input register to ``xbar_out`` and the destination 154 ps from ``xbar_in`` to
-its coupled-sample register, which leaves the top 506 ps for the select, the
+input register to ``xbar_out`` and the destination 174 ps from ``xbar_in`` to
+its coupled-sample register, which leaves the top 486 ps for the select, the
 wire over as many as three partitions on M6 and M7, and up to 60 ps of skew
-between the two branch regions.
+between the two branch regions. The routed partition of run 005 needed
+154 ps plus 12 ps for the enable and reset logic ahead of the register, so
+the destination took 20 ps of the top's share.
+
+The crossbar's hold window is split as well. The source guarantees that
+``xbar_out`` changes no earlier than 30 ps after its mean register clock
+(output minimum of -30 ps), and the destination counts on that 30 ps (input
+minimum of 30 ps). At FF the destination register's clock arrives up to
+21 ps after the mean with the late derate, and with 8 ps of uncertainty and
+7 ps of hold time the path inside the partition no longer has to make up
+the difference. The top's
+own hold check on the crossbar runs on both partitions' views and needs no
+share of its own.
