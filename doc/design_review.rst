@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below gives
 the failing case, its severity, the fix now in the specification (or the reason
 for none) and the test or run that covers it. Findings DR-1 to DR-14 came from
-the first review of the plan and DR-15 to DR-20 from a second one. Testbench
+the first review of the plan, DR-15 to DR-20 from a second one, and DR-21 and
+DR-22 from the crossing and equivalence checks on the first layout. Testbench
 runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -179,3 +180,27 @@ runs are named by their plusargs (``test=NAME``).
        region.
      - ``test=strobes`` (a strobe at 14 offsets during host accesses to the
        table store, the accumulators and the captures)
+   * - DR-21
+     - ``rst_orx_n`` is released. The core's view of that reset
+       (``u_rst_orx_view``, two ``clk_core`` edges) ends up to 2.3 ns before
+       the ``clk_orx`` side's own (``u_rst_orx``, two ``clk_orx`` edges). A
+       trigger accepted in that window reaches ``trigger_sync`` while the
+       ``clk_orx`` side still copies it into ``accepted_flag`` and
+       ``done_flag``, so the capture completes at once with status 2 and old
+       observation data.
+     - serious
+     - Open. The core side should see the reset end through a synchronizer
+       of the ``clk_orx`` side's synchronized reset rather than of the port.
+       The crossing check does not judge reset releases, and no bench run
+       triggers within a few cycles of that release.
+     - not covered; listed in signoff/pending
+   * - DR-22
+     - Synthesis merges the replicated table index registers
+       (``index_current``, ``index_previous`` and ``index_neighbour``) into
+       one set, which then drives all three tables through buffers. The
+       table read path keeps its timing, but the replication that the
+       specification gives for it is not in the netlist.
+     - minor
+     - Open. The registers need a keep attribute on the flops rather than on
+       the wires, or a replication after synthesis.
+     - the equivalence check pairs the merged registers; listed here only

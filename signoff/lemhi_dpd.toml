@@ -74,8 +74,8 @@ load_ff = 10
 
 [[macro]]
 name = "dpd_branch"
-lef = "build/branch/dpd_branch.lef"
-lib = { slow = "build/branch/dpd_branch_SS.lib", typical = "build/branch/dpd_branch_TT.lib", fast = "build/branch/dpd_branch_FF.lib" }
+lef = "build/branch/views/dpd_branch.lef"
+lib = { slow = "build/branch/views/dpd_branch_SS.lib", typical = "build/branch/views/dpd_branch_TT.lib", fast = "build/branch/views/dpd_branch_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -96,3 +96,51 @@ model = ["rtl/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+
+# CROSSINGS
+# clk_axi and clk_core are related above, so the host handshake is timed and
+# is no crossing.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_observe.u_capture_ctrl.trigger_flag", "u_observe.u_capture_orx.done_flag"]
+reason = "The capture trigger flag and done flag each toggle once per capture. A side changes its flag only after it has seen the other side's change, so every change is held until it has passed the sync_2ff (specification, Top units and Crossings)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_observe.u_capture_ctrl.cap_last_branch", "u_observe.u_capture_ctrl.held_delay"]
+to = ["u_observe.u_capture_orx.orx_sel", "u_observe.u_capture_orx.delay_count", "u_observe.u_capture_orx.state"]
+reason = "The held branch (cap_last_branch in the netlist) and held_delay change only in the cycle in which the trigger flag toggles, and the next trigger is refused until the done flag has come back. The clk_orx side loads them only when its synchronized trigger flag changes (specification, Top units and Crossings)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_branch*.status_underrun"]
+reason = "Each branch's status_underrun is a clk_dac register that toggles once for each underrun. The read side then waits for 8 words, so toggles are at least 8 clk_dac cycles apart and the faster clk_core sees each one (interface note, Transmit path timing; specification, Crossings)."
+
+[[crossing]]
+scheme = "other"
+from = ["u_regions.dac_idle_req_q"]
+to = ["u_branch*.dac_idle_req"]
+reason = "The idle request is a level from a register on the ungated clk_core, synchronized into clk_dac inside the partition, where the partition's own sign-off checks the synchronizer (specification, Clock regions and TDD)."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_axi_n", "rst_orx_n"]
+to = ["u_rst_core.stages", "u_rst_axi.stages", "u_rst_axi_view.stages", "u_rst_orx.stages", "u_rst_orx_view.stages"]
+reason = "Each reset port is asserted asynchronously and released through a reset_sync in every domain that it holds: rst_core_n in clk_core, clk_axi and clk_orx, rst_axi_n in clk_axi and in the register file's view on clk_core, and rst_orx_n in clk_orx and in the capture control's view on clk_core (specification, Resets)."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_dac0_n", "rst_dac1_n", "rst_dac2_n", "rst_dac3_n"]
+to = ["u_branch*.dac_rst_n"]
+reason = "Each converter reset goes straight to its partition, which releases it through a reset_sync in clk_core and one in clk_dac. The partition's own sign-off checks both (specification, Resets; interface note, Resets)."
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the top's plain flops after the floorplan, and chains 8 to 10 are stitched after global placement with scan_en on every SE pin. The RTL ties scan_out[10:8] low until then (interface note, Block ports)."
