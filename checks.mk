@@ -57,16 +57,39 @@ flow-gate-fault: build/branch/gplace.odb
 	grep -q "smp_tdata_spare" $(SIGNOFF_OUT)/flow_gate_fault.log
 	@echo "flow-gate-fault: the unmatched constraint was caught"
 
-# SLVT SHARE
-.PHONY: slvt-share slvt-share-fault
-slvt-share: build/branch/dplace.odb build/top/dplace.odb
-	ODB=build/branch/dplace.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl
-	ODB=build/top/dplace.odb LEVEL=lemhi_dpd openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+# SLVT SHARE AND UTILIZATION
+# Both judge the final databases. They are no prerequisites, so that a check
+# never starts the flow, and a missing one fails. Until the top is routed,
+# FINAL_TOP_ODB=build/top/dplace.odb takes the placed top.
+FINAL_BRANCH_ODB ?= build/branch/final.odb
+FINAL_TOP_ODB ?= build/top/final.odb
+
+.PHONY: slvt-share slvt-share-fault utilization utilization-fault
+slvt-share:
+	ODB=$(FINAL_BRANCH_ODB) LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	ODB=$(FINAL_TOP_ODB) LEVEL=lemhi_dpd openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
 # A partition with every LVT cell swapped to SLVT must fail.
-slvt-share-fault: build/branch/dplace.odb
+slvt-share-fault:
 	mkdir -p $(SIGNOFF_OUT)
-	ODB=build/branch/dplace.odb BAD_ODB=$(SIGNOFF_OUT)/slvt_swap.odb openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl
-	if ODB=$(SIGNOFF_OUT)/slvt_swap.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl; then \
+	ODB=$(FINAL_BRANCH_ODB) BAD_ODB=$(SIGNOFF_OUT)/slvt_swap.odb openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl
+	if ODB=$(SIGNOFF_OUT)/slvt_swap.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/slvt_share.tcl \
+	  > $(SIGNOFF_OUT)/slvt_swap.log; then \
 	  echo "slvt-share-fault: the check passed an SLVT partition"; exit 1; fi
+	grep -q "^slvt_share dpd_branch: FAIL above 28%" $(SIGNOFF_OUT)/slvt_swap.log
 	@echo "slvt-share-fault: the SLVT partition was caught"
+
+utilization:
+	ODB=$(FINAL_BRANCH_ODB) LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/utilization.tcl
+	ODB=$(FINAL_TOP_ODB) LEVEL=lemhi_dpd openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+# A partition whose core has twice its rows must fail.
+utilization-fault:
+	mkdir -p $(SIGNOFF_OUT)
+	ODB=$(FINAL_BRANCH_ODB) BAD_ODB=$(SIGNOFF_OUT)/oversized_core.odb \
+	  openroad -no_init -no_splash -exit tests/cases/oversized_core.tcl
+	if ODB=$(SIGNOFF_OUT)/oversized_core.odb LEVEL=dpd_branch openroad -no_init -no_splash -exit scripts/utilization.tcl \
+	  > $(SIGNOFF_OUT)/oversized_core.log; then \
+	  echo "utilization-fault: the check passed an oversized core"; exit 1; fi
+	grep -q "^utilization: FAIL dpd_branch" $(SIGNOFF_OUT)/oversized_core.log
+	@echo "utilization-fault: the oversized core was caught"

@@ -6,8 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=$1
-top_odb=${TOP_ODB:-build/top/dplace.odb}
-branch_odb=${BRANCH_ODB:-build/branch/dplace.odb}
+top_odb=${TOP_ODB:-build/top/final.odb}
+branch_odb=${BRANCH_ODB:-build/branch/final.odb}
 mkdir -p "$out"
 started=$SECONDS
 
@@ -16,24 +16,35 @@ fail() {
   exit 1
 }
 
-rm -f "$out/activity.done"
-for odb in "$top_odb" "$branch_odb"; do
-  [ -f "$odb" ] || fail "missing database $odb"
-done
+rm -f "$out/activity.done" "$out"/*_physical.txt
 
 # NETLISTS AND PARASITICS
+# A final database comes with the netlist and the SPEF that the flow wrote
+# beside it, and only their names are changed here. A placed database is
+# exported, with placement parasitics.
 libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
 srams="$libraries/fakeram_256x128.lib $libraries/fakeram_256x64.lib $libraries/fakeregfile_128x64.lib"
-ODB=$branch_odb SDC=constraints/dpd_branch_func.sdc OUT=$out NAME=branch MACRO_LIBS= \
-  openroad -no_init -no_splash -exit -threads 2 scripts/power_netlist.tcl > "$out/netlist_branch.log" 2>&1 &
+level_netlist() {
+  local name=$1 odb=$2 sdc=$3 macro_libs=$4
+  [ -f "$odb" ] || fail "missing database $odb"
+  if [ "$(basename "$odb")" = final.odb ]; then
+    for file in "${odb%.odb}.v" "${odb%.odb}.spef"; do
+      [ -f "$file" ] || fail "missing $file"
+    done
+    python3 scripts/power_names.py "${odb%.odb}.v" "${odb%.odb}.spef" \
+      "$out/$name.v" "$out/$name.spef" "$out/${name}_physical.txt" > "$out/netlist_$name.log" 2>&1
+  else
+    ODB=$odb SDC=$sdc OUT=$out NAME=$name MACRO_LIBS=$macro_libs \
+      openroad -no_init -no_splash -exit -threads 2 scripts/power_netlist.tcl > "$out/netlist_$name.log" 2>&1
+  fi
+}
+level_netlist branch "$branch_odb" constraints/dpd_branch_func.sdc "" &
 branch_job=$!
-ODB=$top_odb SDC=constraints/lemhi_dpd_func.sdc OUT=$out NAME=top \
-  MACRO_LIBS="$srams build/branch/dpd_branch_TT.lib" \
-  openroad -no_init -no_splash -exit -threads 2 scripts/power_netlist.tcl > "$out/netlist_top.log" 2>&1 &
+level_netlist top "$top_odb" constraints/lemhi_dpd_func.sdc "$srams build/branch/dpd_branch_TT.lib" &
 top_job=$!
-wait $branch_job || fail "partition netlist export, see $out/netlist_branch.log"
-wait $top_job || fail "top netlist export, see $out/netlist_top.log"
-grep -h '^power_netlist' "$out/netlist_branch.log" "$out/netlist_top.log"
+wait $branch_job || fail "partition netlist from $branch_odb, see $out/netlist_branch.log"
+wait $top_job || fail "top netlist from $top_odb, see $out/netlist_top.log"
+grep -h '^power_netlist\|^power_names' "$out/netlist_branch.log" "$out/netlist_top.log"
 
 # CELL MODELS
 # Verilator takes no UDP tables, so the cells come from the kit's Liberty

@@ -20,11 +20,36 @@ read_verilog $out/branch.v
 read_verilog $out/top.v
 link_design lemhi_dpd
 read_sdc constraints/lemhi_dpd_func.sdc
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 read_spef $out/top.spef
 foreach branch {0 1 2 3} {
   read_spef -path u_branch$branch $out/branch.spef
+}
+
+# Top ports are left out, because the unused ones (the low AXI address bits)
+# have no parasitics. Any cell that drives a net without them fails.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found [0-9]+ unannotated drivers} $annotation]} {
+  puts "power_report: $window, no parasitic annotation report"
+  exit 1
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match Found* $name] && [llength [get_ports -quiet $name]] == 0} {
+    lappend unannotated $name
+  }
+}
+puts "power_report: $window parasitics, [llength $unannotated] cell drivers without them"
+if {[llength $unannotated] > 0} {
+  puts "power_report: $window, no parasitics on [lrange $unannotated 0 9]"
+  exit 1
 }
 
 # ACTIVITY

@@ -42,18 +42,21 @@ foreach name [split [string trim [expr {[info exists ::env(BLACK_BOXES)] ? $::en
   puts $boxes "endmodule"
 }
 
-# Tap and filler cells have no logic, so they get empty modules too.
+# Cells without a signal pin (taps, fill, decap) get empty modules too. Every
+# such cell of the libraries is written, because a linked partition netlist
+# can hold some that this level does not.
 set physical [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
     }
-  }
-  if {$signals == 0} {
-    dict set physical [$master getName] 1
+    if {$signals == 0} {
+      dict set physical [$master getName] 1
+    }
   }
 }
 foreach name [dict keys $physical] {
