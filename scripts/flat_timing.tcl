@@ -1,0 +1,237 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set label "$mode $corner"
+set started [clock seconds]
+file mkdir $out
+
+proc stop {message} {
+  puts "flat_timing: FAIL $::label, $message"
+  exit 1
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# INPUTS
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set branch_netlist $::env(BRANCH_NETLIST)
+set branch_spef $::env(BRANCH_SPEF)
+set top_sdc constraints/lemhi_dpd_$mode.sdc
+if {[info exists ::env(TOP_SDC)]} {
+  set top_sdc $::env(TOP_SDC)
+}
+set branch_sdc constraints/dpd_branch_$mode.sdc
+foreach file [list $top_netlist $top_spef $branch_netlist $branch_spef $top_sdc $branch_sdc] {
+  if {![file exists $file]} {
+    stop "missing $file"
+  }
+}
+
+# LIBRARIES
+# The SRAMs have typical views only, and the top's SDC derates them by 10%.
+sta::suppress_msg 1212
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$sram.lib
+}
+
+# NETLISTS
+# Taps, fillers and decaps have no Liberty view. They get empty modules, so
+# that any other cell without a view stops the link.
+set stream [open $out/physical_cells.v w]
+foreach flavour {L R SL} {
+  foreach cell {DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPCELL TAPCELL_WITH_FILLER} {
+    puts $stream "module ${cell}_ASAP7_75t_$flavour ();\nendmodule"
+  }
+}
+close $stream
+read_verilog $out/physical_cells.v
+read_verilog $branch_netlist
+read_verilog $top_netlist
+if {![link_design -no_black_boxes lemhi_dpd]} {
+  stop "the netlists do not link"
+}
+foreach branch {0 1 2 3} {
+  set instance [get_cells -quiet u_branch$branch]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "dpd_branch"
+      || ![get_property $instance is_hierarchical]} {
+    stop "u_branch$branch is not linked to the partition netlist"
+  }
+}
+puts "flat_timing: $label, linked at [expr {[clock seconds] - $started}] s"
+
+# PARASITICS
+# The partition's SPEF is read once for each copy, below its instance. The
+# nets that cross a partition pin are joined there.
+read_spef $top_spef
+foreach branch {0 1 2 3} {
+  read_spef -path u_branch$branch $branch_spef
+}
+
+# A port that nothing reads has no wire in either SPEF, and is the only
+# driver that may stay unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  if {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  set loads 1
+  if {[llength $net] == 1} {
+    sta::redirect_string_begin
+    report_net [get_full_name $net]
+    regexp {Number of loads: (\d+)} [sta::redirect_string_end] -> loads
+  }
+  if {$loads > 0} {
+    lappend unannotated $name
+  }
+}
+set stream [open $out/unannotated.txt w]
+puts $stream $annotation
+close $stream
+if {[llength $unannotated] > 0} {
+  stop "[llength $unannotated] driven nets without parasitics (first [lindex $unannotated 0]), see $out/unannotated.txt"
+}
+puts "flat_timing: $label, parasitics read at [expr {[clock seconds] - $started}] s"
+
+# SHIFT MODE GATES
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed in shift mode. The gates are open
+# in that mode either way, so their SE pins are held at 0 here instead.
+if {$mode eq "shift"} {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+  }
+}
+
+# CONSTRAINTS
+# The clocks are propagated, so the port budgets count from the mean register
+# clock, as at sign-off after the tree.
+set ::clock_tree_built 1
+read_sdc $top_sdc
+
+# PARTITION CROSSINGS
+# The top's SDC bounds only the crossings at the top. Those inside each copy
+# come from the partition's own SDC: its pin patterns are taken below the
+# instance, and a port becomes a -through at the instance pin.
+proc exception_lines {file} {
+  set lines {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^source\s+(\S+)} $line -> included]} {
+      lappend lines {*}[exception_lines $included]
+    } elseif {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s} $line]} {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return $lines
+}
+
+set partition_exceptions [exception_lines $branch_sdc]
+foreach line $partition_exceptions {
+  foreach branch {0 1 2 3} {
+    set instance u_branch$branch
+    set command [regsub -all -- {-(?:from|to|through) \[get_ports ([^]]+)\]} $line "-through \[get_pins $instance/\\1\]"]
+    set command [regsub -all {get_pins -hierarchical } $command "get_pins $instance/"]
+    if {[regexp {get_ports|clk_dac\M} $command]} {
+      stop "the partition constraint '$line' has no counterpart at the top"
+    }
+    foreach query [regexp -all -inline {get_pins [^]]+} $command] {
+      if {[llength [eval [regsub {^get_pins } $query {get_pins -quiet }]]] == 0} {
+        stop "the partition constraint '$line' matches nothing in $instance"
+      }
+    }
+    eval $command
+  }
+}
+puts "flat_timing: $label, [llength $partition_exceptions] partition exceptions in each copy"
+
+# SLACK
+set setup_worst [ps [sta::worst_slack_cmd max]]
+set setup_total [ps [sta::total_negative_slack_cmd max]]
+set hold_worst [ps [sta::worst_slack_cmd min]]
+set hold_total [ps [sta::total_negative_slack_cmd min]]
+puts "flat_timing: $label setup WNS $setup_worst ps TNS $setup_total ps hold WNS $hold_worst ps TNS $hold_total ps"
+
+set report $out/timing.rpt
+set stream [open $report w]
+puts $stream "$label, flat: [file tail $top_netlist] with [file tail $branch_netlist] in u_branch0 to u_branch3\n"
+close $stream
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 1 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 >> $report
+
+# PARTITION BOUNDARIES
+# The worst path of each kind that crosses a partition pin, at both checks.
+set crossing_report $out/crossings.rpt
+close [open $crossing_report w]
+set crossings {
+  crossbar {-through {u_branch*/xbar_out_*} -through {u_branch*/xbar_in_*}}
+  table {-through {u_branch*/tbl_*}}
+  actuator {-through {u_branch*/act_*}}
+  samples {-through {u_branch*/smp_*}}
+}
+foreach {name through} $crossings {
+  set arguments {}
+  foreach {option pattern} $through {
+    lappend arguments $option [get_pins $pattern]
+  }
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "flat_timing: FAIL $label, no $name path for $check"
+      continue
+    }
+    set end [lindex $ends 0]
+    puts [format "flat_timing: %s %s %s slack %.1f ps, %s to %s" $label $name $check [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    report_checks {*}$arguments -path_delay $delay -format full_clock_expanded -digits 1 >> $crossing_report
+  }
+}
+
+# COVERAGE
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set setup_check [sta::redirect_string_end]
+set stream [open $out/check_setup.txt w]
+puts $stream $setup_check
+close $stream
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $setup_check -> count]} {
+  puts "flat_timing: FAIL $label, $count unconstrained endpoints, see $out/check_setup.txt"
+}
+if {[regexp {There (?:is|are) (\d+) unclocked register} $setup_check -> count]} {
+  puts "flat_timing: FAIL $label, $count registers without a clock, see $out/check_setup.txt"
+}
+
+# VERDICT
+foreach {check worst total} [list setup $setup_worst $setup_total hold $hold_worst $hold_total] {
+  if {$worst < 0} {
+    puts "flat_timing: FAIL $label, $check WNS $worst ps, TNS $total ps, see $report"
+  }
+}
+puts "flat_timing: $label, timed at [expr {[clock seconds] - $started}] s"
+
+if {[info exists ::env(CLOCK_PLAN)]} {
+  source scripts/clock_plan.tcl
+}
+puts "flat_timing: $label, done"
