@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_design $build/route.odb
+open_design $build/eco.odb
 set design $::env(DESIGN)
 
 # FILL

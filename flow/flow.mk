@@ -55,15 +55,15 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 define final
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl flow/setup.tcl
-	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/logs/final.log
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/eco.odb flow/final.tcl flow/setup.tcl
+	$$($(1)_ENV) $(6) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/logs/final.log
 
-build/$(1)/final.gds: build/$(1)/final.def
+build/$(1)/final.gds: build/$(1)/final.def $(5)
 	mkdir -p build/$(1)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output build/$(1)/objects/klayout.lyt --lef-files $(CELL_LEFS) $(3) --reference-dir build/$(1)
 	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(2) -rd in_def=build/$(1)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
+	  -rd in_files="$(CELL_GDS) $(5)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
 	  -rd tech_file=build/$(1)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
 endef
 
@@ -100,49 +100,59 @@ branch-place: branch-dplace
 BRANCH_REPAIR = CORNERS='SS FF'
 branch_ENV += TOP_LAYER=M5 CLOCK_LAYERS=M4-M5 LAYER_ADJUSTMENTS='M2 0.25 M3 0.25 M4 0.25 M5 0.25'
 
-$(eval $(call stage,branch,cts,dplace.odb,dpd_branch/cts.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR)))
+$(eval $(call stage,branch,cts,dplace.odb,dpd_branch/cts.tcl,$(BRANCH_SDC) flow/scan_order.tcl,$(BRANCH_REPAIR)))
 $(eval $(call stage,branch,groute,cts.odb,global_route.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR) SLVT_ALLOWED=1))
 $(eval $(call stage,branch,route,groute.odb,detail_route.tcl))
+$(eval $(call stage,branch,eco,route.odb,eco.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR) SLVT_ALLOWED=1))
 $(eval $(call final,branch,dpd_branch,,))
 $(eval $(call timing,branch,cts,$(BRANCH_SDC)))
 $(eval $(call timing,branch,groute,$(BRANCH_SDC)))
 $(eval $(call timing,branch,final,$(BRANCH_SDC) build/branch/final.spef,SS))
 $(eval $(call timing,branch,final,$(BRANCH_SDC) build/branch/final.spef,FF))
 
-.PHONY: branch-cts branch-groute branch-route branch-final
+.PHONY: branch-cts branch-groute branch-route branch-eco branch-final
 branch-cts: build/branch/cts.odb build/branch/reports/cts_timing.rpt
 branch-groute: build/branch/groute.odb build/branch/reports/groute_timing.rpt
 branch-route: build/branch/route.odb
+branch-eco: build/branch/eco.odb
 branch-final: build/branch/final.odb build/branch/final.gds \
   build/branch/reports/final_SS_timing.rpt build/branch/reports/final_FF_timing.rpt
 
 # PARTITION VIEWS
-# LEF and Liberty of the placed partition for the top, one corner a session,
-# from the SDC without port drivers. Views of the routed partition replace
-# them once the top is built on it.
-BRANCH_VIEW = build/branch/dplace.odb flow/abstract.tcl constraints/dpd_branch_views.sdc
-build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib &: $(BRANCH_VIEW)
-	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=SS $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_SS.log
-build/branch/dpd_branch_TT.lib: $(BRANCH_VIEW)
-	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=TT $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_TT.log
-build/branch/dpd_branch_FF.lib: $(BRANCH_VIEW)
-	$(branch_ENV) SDC=constraints/dpd_branch_views.sdc LIB_CORNER=FF $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/abstract_FF.log
+# LEF and Liberty for the top, one corner a session, from the SDC without port
+# drivers. The top is placed against views of the placed partition, so that it
+# can start before the partition is routed, and is built from its clock trees
+# on with views of the routed one. Both abstracts block M1 to M5 over the whole
+# partition, so the LEF does not change.
+define views
+build/branch/$(1)/dpd_branch.lef build/branch/$(1)/dpd_branch_SS.lib &: build/branch/$(2).odb flow/abstract.tcl constraints/dpd_branch_views.sdc $(3)
+	$$(branch_ENV) SDC=constraints/dpd_branch_views.sdc VIEW_STAGE=$(2) VIEW_DIR=build/branch/$(1) LIB_CORNER=SS $$(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/$(1)_SS.log
+build/branch/$(1)/dpd_branch_TT.lib: build/branch/$(2).odb flow/abstract.tcl constraints/dpd_branch_views.sdc $(3)
+	$$(branch_ENV) SDC=constraints/dpd_branch_views.sdc VIEW_STAGE=$(2) VIEW_DIR=build/branch/$(1) LIB_CORNER=TT $$(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/$(1)_TT.log
+build/branch/$(1)/dpd_branch_FF.lib: build/branch/$(2).odb flow/abstract.tcl constraints/dpd_branch_views.sdc $(3)
+	$$(branch_ENV) SDC=constraints/dpd_branch_views.sdc VIEW_STAGE=$(2) VIEW_DIR=build/branch/$(1) LIB_CORNER=FF $$(OPENROAD) flow/abstract.tcl 2>&1 | tee build/branch/logs/$(1)_FF.log
+endef
+$(eval $(call views,place_views,dplace,))
+$(eval $(call views,views,final,build/branch/final.spef))
 
-.PHONY: branch-views
-branch-views: build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib build/branch/dpd_branch_TT.lib build/branch/dpd_branch_FF.lib
+PLACE_VIEWS = $(foreach view,dpd_branch.lef dpd_branch_SS.lib dpd_branch_TT.lib dpd_branch_FF.lib,build/branch/place_views/$(view))
+ROUTED_VIEWS = $(foreach view,dpd_branch.lef dpd_branch_SS.lib dpd_branch_TT.lib dpd_branch_FF.lib,build/branch/views/$(view))
+
+.PHONY: branch-views branch-place-views
+branch-place-views: $(PLACE_VIEWS)
+branch-views: $(ROUTED_VIEWS)
 
 # TOP
 SRAMS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 top_ENV = DESIGN=lemhi_dpd BUILD_DIR=build/top SDC=constraints/lemhi_dpd_func.sdc \
-  MACRO_LEFS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/dpd_branch.lef' \
-  MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/dpd_branch_CORNER.lib' \
+  MACRO_LEFS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/place_views/dpd_branch.lef' \
+  MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/place_views/dpd_branch_CORNER.lib' \
   SLVT_ALLOWED=0 PLACE_DENSITY=0.60 \
   SCAN_CHAINS='clk_core 8 clk_axi 9 clk_orx 10' \
   SCAN_EXCLUDE='*_sync/*'
 TOP_SDC = $(wildcard constraints/lemhi_dpd_*.sdc)
-TOP_VIEWS = build/branch/dpd_branch.lef build/branch/dpd_branch_SS.lib build/branch/dpd_branch_TT.lib build/branch/dpd_branch_FF.lib
 
-$(eval $(call synthesis,top,lemhi_dpd,LVT,$(TOP_VIEWS)))
+$(eval $(call synthesis,top,lemhi_dpd,LVT,$(PLACE_VIEWS)))
 $(eval $(call stage,top,floorplan,synth.v,lemhi_dpd/floorplan.tcl,$(TOP_SDC)))
 $(eval $(call stage,top,pdn,floorplan.odb,lemhi_dpd/pdn.tcl))
 $(eval $(call stage,top,scan,pdn.odb,scan.tcl))
@@ -159,3 +169,27 @@ top-scan: build/top/scan.odb
 top-gplace: build/top/gplace.odb build/top/reports/gplace_timing.rpt
 top-dplace: build/top/dplace.odb build/top/reports/dplace_timing.rpt
 top-place: top-dplace
+
+# TOP CLOCK TREES AND ROUTING
+# From the clock trees on, the top reads the views of the routed partition.
+# As in the partition, repair from global route on may swap cells to SLVT.
+# The SRAMs have no layout of their own, so their cells stay empty in the GDS.
+TOP_ROUTED = CORNERS='SS FF' \
+  MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib' \
+  BRANCH_VIEW_SS=build/branch/views/dpd_branch_SS.lib
+top_ENV += TOP_LAYER=M7 CLOCK_LAYERS=M4-M7 \
+  LAYER_ADJUSTMENTS='M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25'
+TOP_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/views/dpd_branch.lef
+
+$(eval $(call stage,top,cts,dplace.odb,lemhi_dpd/cts.tcl,$(TOP_SDC) $(ROUTED_VIEWS) flow/scan_order.tcl,$(TOP_ROUTED)))
+$(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
+$(eval $(call stage,top,route,groute.odb,detail_route.tcl,,$(TOP_ROUTED)))
+$(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
+$(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED)))
+
+.PHONY: top-cts top-groute top-route top-eco top-final
+top-cts: build/top/cts.odb
+top-groute: build/top/groute.odb
+top-route: build/top/route.odb
+top-eco: build/top/eco.odb
+top-final: build/top/final.odb build/top/final.gds

@@ -17,16 +17,16 @@ export SDC_FILE           = $(PROJECT_ROOT)/constraints/lemhi_dpd_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # MACROS AND CELLS
-# The partition is read as its placed abstract, the SRAMs as the kit's views.
+# The partition is read as the abstract of its placement, the SRAMs as the kit's views.
 # Two RVT libraries are read but never mapped to: the sequential one for the
 # ICG that the clock gate wrapper instantiates, and the buffers for the SDC's
 # port driver.
 SRAMS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
-  $(PROJECT_ROOT)/build/branch/dpd_branch.lef \
+  $(PROJECT_ROOT)/build/branch/place_views/dpd_branch.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
-  $(PROJECT_ROOT)/build/branch/dpd_branch_SS.lib \
+  $(PROJECT_ROOT)/build/branch/place_views/dpd_branch_SS.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 

@@ -12,7 +12,18 @@ proc microns {dbu} {
 }
 
 # SIZES
-set branch_master [[$block findInst u_branch0] getMaster]
+# The partitions are the instances of dpd_branch, in the order of their names.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpd_branch"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 4} {
+  error "floorplan: [llength $partitions] instances of dpd_branch, 4 expected"
+}
+set branch_master [[$block findInst [lindex $partitions 0]] getMaster]
 set branch_width [microns [$branch_master getWidth]]
 set branch_height [microns [$branch_master getHeight]]
 set table_master [$db findMaster fakeram_256x128]
@@ -75,7 +86,7 @@ puts [format "Floorplan: cells %.0f um2, SRAMs %.0f um2, partitions %.0f um2, co
 set x [expr {$margin + $west_width + $channel}]
 for {set branch 0} {$branch < 4} {incr branch} {
   set x [expr {floor($x / 0.432) * 0.432}]
-  place_inst -name u_branch$branch -location [list $x $margin] -orientation R0 -status FIRM
+  place_inst -name [lindex $partitions $branch] -location [list $x $margin] -orientation R0 -status FIRM
   set branch_x($branch) $x
   set x [expr {$x + $branch_width + $channel}]
 }
@@ -142,7 +153,7 @@ repair_tie_fanout -separation 1 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # Each top pin stands straight below the partition pin that it serves, so the
 # converter interface drops from the partition to the south edge on M5.
 for {set branch 0} {$branch < 4} {incr branch} {
-  set inst [$block findInst u_branch$branch]
+  set inst [$block findInst [lindex $partitions $branch]]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     switch -glob -- $pin {

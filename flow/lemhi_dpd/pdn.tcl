@@ -24,7 +24,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 
 
 # The band's SRAMs draw about 1.4 W/mm2, so the band gets a second set of M8
 # straps between the first.
-set band_bottom [ord::dbu_to_microns [[[$block findInst u_branch0] getBBox] yMax]]
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpd_branch"} {
+    set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set first [expr {ceil(($band_bottom - $core_bottom) / 12.5) * 12.5 + 9.375}]
