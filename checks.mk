@@ -7,7 +7,7 @@ BRANCH_SCAN_CHAINS = clk_core 0 clk_dac 1
 .PHONY: ci bench mutants early check-floorplan check-floorplan-fault
 
 bench:
-	signoff run signoff/dpd_branch.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dpd_branch_bench
+	signoff run signoff/dpd_branch.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dpd_branch_bench
 	signoff run signoff/lemhi_dpd.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lemhi_dpd_bench
 
 mutants:

@@ -57,3 +57,24 @@ standard-cell area in um2.
      - 0
      - 0
      - 7,521
+   * - 006
+     - 06e6b80
+     - dpd_branch
+     - ECO, routed, extracted, SS / FF
+     - +5.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,524
+   * - 007
+     - 06e6b80
+     - dpd_branch
+     - whole signoff of run 006
+     - +5.0
+     - 0
+     - +8.0
+     -
+     - pass
+     - 7,524
+
