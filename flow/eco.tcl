@@ -23,8 +23,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
-# Cells that the repair leaves alone are locked, so that legalization moves
-# only new and resized ones.
+# Signoff's extraction reads slew on long nets about 22% above this one's, so
+# the slew repair keeps a 25% margin. Cells that the repair leaves alone are
+# locked, so that legalization moves only new and resized ones.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -36,7 +37,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5

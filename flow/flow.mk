@@ -43,7 +43,7 @@ endef
 # A timing report of a stage, at the slow corner or at the one named.
 define timing
 build/$(1)/reports/$(2)$(if $(4),_$(4))_timing.rpt: build/$(1)/$(2).odb flow/timing.tcl $(3)
-	$$($(1)_ENV) STAGE=$(2) $(if $(4),LIB_CORNER=$(4)) $(OPENROAD) flow/timing.tcl 2>&1 | tee build/$(1)/logs/$(2)$(if $(4),_$(4))_timing.log
+	$$($(1)_ENV) $(5) STAGE=$(2) $(if $(4),LIB_CORNER=$(4)) $(OPENROAD) flow/timing.tcl 2>&1 | tee build/$(1)/logs/$(2)$(if $(4),_$(4))_timing.log
 endef
 
 # The routed database, its DEF, netlist and parasitics, then the GDS streamed
@@ -173,12 +173,15 @@ top-place: top-dplace
 # TOP CLOCK TREES AND ROUTING
 # From the clock trees on, the top reads the views of the routed partition.
 # As in the partition, repair from global route on may swap cells to SLVT.
+# The top uses 10% of its routing, but the strip between the partitions and
+# the capture SRAMs overflowed M2, M4 and M6 with the partition's adjustment of
+# 0.25 (run 008), so the top derates its layers less.
 # The SRAMs have no layout of their own, so their cells stay empty in the GDS.
 TOP_ROUTED = CORNERS='SS FF' \
   MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib' \
   BRANCH_VIEW_SS=build/branch/views/dpd_branch_SS.lib
 top_ENV += TOP_LAYER=M7 CLOCK_LAYERS=M4-M7 \
-  LAYER_ADJUSTMENTS='M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25'
+  LAYER_ADJUSTMENTS='M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.05 M7 0.05'
 TOP_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/views/dpd_branch.lef
 
 $(eval $(call stage,top,cts,dplace.odb,lemhi_dpd/cts.tcl,$(TOP_SDC) $(ROUTED_VIEWS) flow/scan_order.tcl,$(TOP_ROUTED)))
@@ -186,10 +189,16 @@ $(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED)
 $(eval $(call stage,top,route,groute.odb,detail_route.tcl,,$(TOP_ROUTED)))
 $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
 $(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED)))
+TOP_VIEW_LIBS = MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib'
+$(eval $(call timing,top,cts,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
+$(eval $(call timing,top,groute,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
+$(eval $(call timing,top,final,$(TOP_SDC) build/top/final.spef,SS,$(TOP_VIEW_LIBS)))
+$(eval $(call timing,top,final,$(TOP_SDC) build/top/final.spef,FF,$(TOP_VIEW_LIBS)))
 
 .PHONY: top-cts top-groute top-route top-eco top-final
-top-cts: build/top/cts.odb
-top-groute: build/top/groute.odb
+top-cts: build/top/cts.odb build/top/reports/cts_timing.rpt
+top-groute: build/top/groute.odb build/top/reports/groute_timing.rpt
 top-route: build/top/route.odb
 top-eco: build/top/eco.odb
-top-final: build/top/final.odb build/top/final.gds
+top-final: build/top/final.odb build/top/final.gds \
+  build/top/reports/final_SS_timing.rpt build/top/reports/final_FF_timing.rpt
