@@ -13,9 +13,11 @@ bench:
 mutants:
 	signoff run signoff/lemhi_dpd.toml --only mutants --out $(SIGNOFF_OUT)/lemhi_dpd_mutants
 
-early: build/branch/gplace.odb build/top/synth.v
+# The top's early run reads the views of the placed partition, which CI builds.
+early: build/branch/gplace.odb build/top/synth.v $(PLACE_VIEWS)
 	signoff run signoff/dpd_branch.toml --early build/branch/gplace.odb --out $(SIGNOFF_OUT)/dpd_branch_early
-	signoff run signoff/lemhi_dpd.toml --early build/top/synth.v --out $(SIGNOFF_OUT)/lemhi_dpd_early
+	signoff run signoff/lemhi_dpd.toml --early build/top/synth.v -D views=build/branch/place_views \
+	  --out $(SIGNOFF_OUT)/lemhi_dpd_early
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 

@@ -372,6 +372,11 @@ replaces the turned SRAMs and the 370 x 185 um fallback of the first plan
 taller than the first estimate of 67 x 91 um. For that area the new shape is
 57 x 107 um, and we keep its aspect ratio.
 
+Every SRAM origin lies on a multiple of 48 nm in y. The SRAM pins are 24 nm
+squares on M4, and only then does an M4 track (offset 12 nm, pitch 48 nm)
+pass through their centres. The first routing of the top stopped on the
+pins of an SRAM 18 nm off that grid (run 008).
+
 Partition. The core holds the synthesized cells at 58%, each flop counted at
 the size of the scan flop that replaces it. The figures below come from the
 synthesis of run 002 at ``TABLE_DEPTH`` 16.
@@ -703,6 +708,24 @@ The crossbar's hold window is split as well. The source guarantees that
 minimum of 30 ps). At FF the destination register's clock arrives up to
 21 ps after the mean with the late derate, and with 8 ps of uncertainty and
 7 ps of hold time the path inside the partition no longer has to make up
-the difference. The top's
-own hold check on the crossbar runs on both partitions' views and needs no
-share of its own.
+the difference. The top's own hold check on the crossbar runs on both
+partitions' views and needs no share of its own.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 5ec912e, the last commit that
+changed ``rtl/``. The first layout of both levels (runs 006 to 010) was
+built from it. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and the run record that follows names it.
+The open review findings DR-16, DR-21 and DR-22 are such reasons, and each
+stands in ``signoff/pending`` until it is fixed.
+
+The outline that the utilizations give is unchanged by the freeze: the
+partitions are 81.216 x 150.390 um (12,214 um2 each) and the top
+430.704 x 204.930 um (88,264 um2), 2.10:1. The partition stands at 64.2%
+utilization after routing and the top at 35.2% after placement, against
+58% and 52%. The top's width is set by the partition row and its height by
+the capture SRAMs in the band, so a higher top utilization would need a
+smaller partition.
+

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_design $build/eco.odb
+open_design $build/$::env(FINAL_FROM).odb
 set design $::env(DESIGN)
 
 # FILL

@@ -46,7 +46,8 @@ build/$(1)/reports/$(2)$(if $(4),_$(4))_timing.rpt: build/$(1)/$(2).odb flow/tim
 	$$($(1)_ENV) $(5) STAGE=$(2) $(if $(4),LIB_CORNER=$(4)) $(OPENROAD) flow/timing.tcl 2>&1 | tee build/$(1)/logs/$(2)$(if $(4),_$(4))_timing.log
 endef
 
-# The routed database, its DEF, netlist and parasitics, then the GDS streamed
+# The routed database (after the ECO where the level has one), its DEF,
+# netlist and parasitics, then the GDS streamed
 # from the DEF with the platform's layer map. KLayout finds the LEFs relative
 # to the DEF's folder.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -55,8 +56,8 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 define final
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/eco.odb flow/final.tcl flow/setup.tcl
-	$$($(1)_ENV) $(6) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/logs/final.log
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/$(7).odb flow/final.tcl flow/setup.tcl
+	$$($(1)_ENV) $(6) FINAL_FROM=$(7) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/logs/final.log
 
 build/$(1)/final.gds: build/$(1)/final.def $(5)
 	mkdir -p build/$(1)/objects
@@ -104,7 +105,7 @@ $(eval $(call stage,branch,cts,dplace.odb,dpd_branch/cts.tcl,$(BRANCH_SDC) flow/
 $(eval $(call stage,branch,groute,cts.odb,global_route.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR) SLVT_ALLOWED=1))
 $(eval $(call stage,branch,route,groute.odb,detail_route.tcl))
 $(eval $(call stage,branch,eco,route.odb,eco.tcl,$(BRANCH_SDC),$(BRANCH_REPAIR) SLVT_ALLOWED=1))
-$(eval $(call final,branch,dpd_branch,,))
+$(eval $(call final,branch,dpd_branch,,,,,eco))
 $(eval $(call timing,branch,cts,$(BRANCH_SDC)))
 $(eval $(call timing,branch,groute,$(BRANCH_SDC)))
 $(eval $(call timing,branch,final,$(BRANCH_SDC) build/branch/final.spef,SS))
@@ -172,6 +173,8 @@ top-place: top-dplace
 
 # TOP CLOCK TREES AND ROUTING
 # From the clock trees on, the top reads the views of the routed partition.
+# Its ECO stage is built but not yet in the chain: the final stage reads the
+# routed database.
 # As in the partition, repair from global route on may swap cells to SLVT.
 # The top uses 10% of its routing, but the strip between the partitions and
 # the capture SRAMs overflowed M2, M4 and M6 with the partition's adjustment of
@@ -188,7 +191,7 @@ $(eval $(call stage,top,cts,dplace.odb,lemhi_dpd/cts.tcl,$(TOP_SDC) $(ROUTED_VIE
 $(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
 $(eval $(call stage,top,route,groute.odb,detail_route.tcl,,$(TOP_ROUTED)))
 $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
-$(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED)))
+$(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),route))
 TOP_VIEW_LIBS = MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib'
 $(eval $(call timing,top,cts,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
 $(eval $(call timing,top,groute,$(TOP_SDC),,$(TOP_VIEW_LIBS)))

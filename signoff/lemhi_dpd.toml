@@ -2,6 +2,11 @@ include = "signoff/lemhi_dpd.limits.toml"
 design = "designs/lemhi_dpd.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The partition's views are those of the routed partition. CI's early run,
+# which has only the placed one, points them at its views with -D.
+[vars]
+views = "build/branch/views"
+
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/final.odb"
@@ -74,8 +79,9 @@ load_ff = 10
 
 [[macro]]
 name = "dpd_branch"
-lef = "build/branch/views/dpd_branch.lef"
-lib = { slow = "build/branch/views/dpd_branch_SS.lib", typical = "build/branch/views/dpd_branch_TT.lib", fast = "build/branch/views/dpd_branch_FF.lib" }
+lef = "$views/dpd_branch.lef"
+gds = "build/branch/final.gds"
+lib = { slow = "$views/dpd_branch_SS.lib", typical = "$views/dpd_branch_TT.lib", fast = "$views/dpd_branch_FF.lib" }
 
 [[mode]]
 name = "func"

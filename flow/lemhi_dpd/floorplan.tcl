@@ -102,11 +102,18 @@ foreach inst [$block getInsts] {
   }
 }
 set tables [lsort -dictionary $tables]
+
+# The SRAM pins are 24 nm squares on M4, centred on the M4 tracks only when
+# the macro's origin lies on the 48 nm track pitch. Off that grid no track
+# reaches them, and the detailed router stops (DRT-0255).
+proc on_m4_tracks {y} {
+  return [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+}
 set x0 $margin
 set x1 [expr {$margin + $table_width + $loader_gap}]
-place_inst -name [lindex $tables 0] -location [list $x0 [expr {$top_y - $table_height}]] -orientation MY -status FIRM
-place_inst -name [lindex $tables 1] -location [list $x0 [expr {$top_y - 2 * $table_height - 2.16}]] -orientation MY -status FIRM
-place_inst -name [lindex $tables 2] -location [list $x1 [expr {$top_y - $table_height}]] -orientation R0 -status FIRM
+place_inst -name [lindex $tables 0] -location [list $x0 [on_m4_tracks [expr {$top_y - $table_height}]]] -orientation MY -status FIRM
+place_inst -name [lindex $tables 1] -location [list $x0 [on_m4_tracks [expr {$top_y - 2 * $table_height - 2.16}]]] -orientation MY -status FIRM
+place_inst -name [lindex $tables 2] -location [list $x1 [on_m4_tracks [expr {$top_y - $table_height}]]] -orientation R0 -status FIRM
 
 # BAND SRAMS
 # Against the north edge, from the east edge westward: the observation
@@ -129,7 +136,7 @@ foreach group {*obs_mem* *acc* *act_mem*} {
     foreach name $pair orientation $orientations {
       set master [[$block findInst $name] getMaster]
       set x [expr {$x - [microns [$master getWidth]]}]
-      set y [expr {$top_y - [microns [$master getHeight]]}]
+      set y [on_m4_tracks [expr {$top_y - [microns [$master getHeight]]}]]
       place_inst -name $name -location [list $x $y] -orientation $orientation -status FIRM
     }
     set x [expr {$x - $pin_channel}]
