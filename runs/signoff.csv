@@ -7,16 +7,16 @@ dpd_branch,bench_fullload_from_ns,8097
 dpd_branch,bench_fullload_to_ns,15934
 dpd_branch,bench_uplink_from_ns,18231
 dpd_branch,bench_uplink_to_ns,22888
-dpd_branch,cell_area_um2,7523.79
+dpd_branch,cell_area_um2,7527.67
 dpd_branch,core_area_um2,11718.5
 dpd_branch,die_area_um2,12214.1
 dpd_branch,excepted_endpoints,310
 dpd_branch,exceptions,16
-dpd_branch,hold_slack_ns,0.008035
+dpd_branch,hold_slack_ns,0.00893
 dpd_branch,max_delays_ns,0.8888
 dpd_branch,period_ns,0.8888
-dpd_branch,power_mw,24.7469
-dpd_branch,setup_slack_ns,0.004996
+dpd_branch,power_mw,24.7375
+dpd_branch,setup_slack_ns,0.003177
 dpd_branch,synth_cells,57362
 dpd_branch,timed_endpoints,15346
-dpd_branch,wire_length_um,241612
+dpd_branch,wire_length_um,241617

@@ -77,4 +77,14 @@ standard-cell area in um2.
      -
      - pass
      - 7,524
+   * - 009
+     - dc0fbac
+     - dpd_branch
+     - ECO with 25% slew margin, whole signoff: PASS
+     - +3.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - pass
+     - 7,528
 
