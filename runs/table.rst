@@ -87,4 +87,24 @@ standard-cell area in um2.
      - 0
      - pass
      - 7,528
+   * - 008
+     - dc0fbac
+     - lemhi_dpd
+     - global route (detailed route stopped, DRT-0255)
+     - +0.02
+     - 0
+     - +8.9
+     - 0
+     - stopped
+     -
+   * - 010
+     - 15c9f77
+     - lemhi_dpd
+     - global route, detailed route stalled
+     - -20.6
+     - -104.0
+     - +8.5
+     - 0
+     - 494 (pass 6)
+     -
 

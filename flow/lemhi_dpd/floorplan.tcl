@@ -178,7 +178,9 @@ for {set branch 0} {$branch < 4} {incr branch} {
 # OTHER PINS
 # Transmit samples enter above their branch, the host and TDD ports over the
 # register logic between branches 1 and 2, and the observation interface on
-# the east edge.
+# the east edge of the band. Pins beside the east partition had only its
+# 3.5 um margin to the die's edge to reach the band, and their routing
+# stalled there at 500 violations (run 010).
 for {set branch 0} {$branch < 4} {incr branch} {
   set x0 $branch_x($branch)
   set x1 [expr {$x0 + $branch_width}]
@@ -187,7 +189,7 @@ for {set branch 0} {$branch < 4} {incr branch} {
 set x0 $branch_x(1)
 set x1 [expr {$branch_x(2) + $branch_width}]
 set_io_pin_constraint -pin_names [get_ports {axi_* tdd_strobe clk_core clk_axi rst_core_n rst_axi_n scan_* test_mode}] -region top:$x0-$x1
-set_io_pin_constraint -pin_names [get_ports {orx_* clk_orx rst_orx_n}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {orx_* clk_orx rst_orx_n}] -region right:[expr {$band_y + 2.0}]-[expr {$top_y - 2.0}]
 set_io_pin_constraint -pin_names [get_ports orx_data*] -group -order
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 -corner_avoidance 5
 

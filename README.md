@@ -18,61 +18,81 @@ the south edge, the table store upright at the west end, the capture and
 accumulator SRAMs (orange) along the north edge, top cells green and flops dark
 blue.
 
-**The design is not signed off.** Both levels are placed at full size, and the
-partition is routed to GDS with its first whole sign-off run (run 005), which
-fails on slack, slew, crossings and the scan entries of the equivalence
-checks. The top's clock trees and routing are still to come.
+**The design is not signed off.** The partition `dpd_branch` is signed off:
+its whole signoff run gives SIGNOFF PASS (run 009). The top has its clock
+trunk and a global route without overflow, but its detailed route stalled at
+504 violations in one corner (run 010), so it has no GDS and no signoff run
+yet. The RTL is frozen at commit 5ec912e.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| placed setup slack at SS, partition (5% OCV, uncertainty, scan, gates) | within 5% of 888.8 ps (-44 ps) | -26.6 ps (TNS -439.7 ps, hold +21.6 ps, ideal clocks) | 002, c98dc8e |
-| placed setup slack at SS, top | within 5% of 888.8 ps (-44 ps) | -11.7 ps (TNS -29.1 ps, hold +36.7 ps, ideal clocks) | 002, c98dc8e |
-| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup -11.9 ps, hold -4.9 ps, all on `xbar_in` to `neighbour_2` (missed) | 005, b6f6167 |
-| signed-off setup and hold of the top | 0 ps | not run yet | |
-| converter underruns on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
-| dropped samples on the workload | 0 | 0 | bench `test=workload`, a6d6b81 |
-| estimator cycles per sample | at most 9 | 9.000 | bench `test=workload`, a6d6b81 |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.2 ps, hold +8.9 ps | 009, dc0fbac |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks (run 007 before it failed on slew alone) | 009, dc0fbac |
+| top at global route, setup at SS and hold (SS and FF) | 0 ps | setup -20.6 ps on 11 endpoints, hold +8.5 ps, no overflow (run 008 on the earlier floorplan: +0.02 ps, +8.9 ps) | 010, 15c9f77 |
+| routed top and its whole signoff run | SIGNOFF PASS | not reached: detailed route stalled at 504 violations where the observation pins meet the band | 010, 15c9f77 |
+| partition `clk_core` pins at the top, spread | 150 ps, within 10 ps | 264.5 to 268.2 ps at SS (late, placement estimates; the arrival missed, the spread met) | 010, 15c9f77 |
+| top `clk_core` flops | 280 to 350 ps | 403 to 453 ps at SS at global route (missed: the trunk to the far partition takes 210 ps) | 010, 15c9f77 |
+| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 213 to 232 ps, 18.9 ps (SS, with the SDC's BUFx2 driver; missed by 22 ps) | 009, dc0fbac |
+| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 192 to 198 ps, 6.6 ps (SS) | 009, dc0fbac |
+| `clk_axi` flops against the ungated `clk_core` flops | within 80 ps | 443 ps against 437 ps mean at SS after the trunk | 010, 15c9f77 |
+| converter underruns on the workload | 0 | 0 | 009, dc0fbac |
+| dropped samples on the workload | 0 | 0 | 009, dc0fbac |
+| estimator cycles per sample | at most 9 | 9.000 | 009, dc0fbac |
 | TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency`, e56898e |
-| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 from the port (coupled register loaded 2 edges after the top's ingress register) for every pair | `make latency`, e56898e |
-| partition cells | about 26,000 | 63,540 (57,362 at synthesis) placed at `TABLE_DEPTH` 16 (missed) | 002, c98dc8e |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 from the port for every pair | `make latency`, e56898e |
+| idle ratio per region on the workload | reported | branches 0.254 each, estimator 0.186, capture 0.186, loader 0.185 | `make clock-plan` (RTL part), 332afe4 |
+| partition cells | about 26,000 | 64,422 routed (57,362 at synthesis) at `TABLE_DEPTH` 16 (missed) | 006, 06e6b80 |
 | top cells | about 17,000 | 34,389 placed (missed) | 002, c98dc8e |
-| partition utilization | 58% | 58.0% after the scan swap | 002, c98dc8e |
-| top utilization | 52% | 34.1% (missed) | 002, c98dc8e |
+| partition utilization | 58% | 64.2% routed | `make utilization`, 9ac8b7d |
+| top utilization | 52% | 35.2% placed (missed) | `make utilization`, 9ac8b7d |
 | outline | about 2:1 | 430.7 x 204.9 um (2.10:1), partitions 81.2 x 150.4 um | 002, c98dc8e |
-| SLVT share of cells | at most 28% | 0% at both levels (LVT only) | `make slvt-share` on run 002, 4e2c750 |
-| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 164 to 183 ps, 18.7 ps (SS) | 005, b6f6167 |
-| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 145 to 151 ps, 6.0 ps (SS) | 005, b6f6167 |
-| top clock insertion, skew, `clk_axi` alignment | see the specification | not measured (no top clock tree yet) | |
-| uplink power over full load | at most 15% | 1.5% (108.39 and 1.60 mW at TT; estimate: placed netlists, ideal clocks) | `make power-ratio`, 2918b07 |
-| static IR drop per rail | 3% (1% partition, 2% top) | not run yet | |
+| SLVT share of cells | at most 28% | partition 5.6% (3,588 of 64,422) | `make slvt-share`, 9ac8b7d |
+| uplink power over full load | at most 15% | 1.5% (2.26 of 146.24 mW at TT; estimate: routed partition, placed top, ideal clocks, typical-only SRAM views) | `make power-ratio`, 9ac8b7d |
+| static IR drop, partition share | 1% | VDD 0.265%, VSS 0.234% | 007 through `make ir-split`, 9ac8b7d |
+| static IR drop, top share | 2% | not run (no routed top) | |
+| flat timing across the hierarchy | 0 ps in every mode and corner | not run (no routed top) | |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state`, 4301387 |
-| scan shift through every chain | all pass | partition 3,725 and 45 flops, top 1,964, 95 and 92, partitions' chains through the top | `make scan-shift` on run 002 databases, 4301387 |
-| RTL coverage, lines and branches | 90% | 98.4% of lines, 98.1% of branches | 003, a6d6b81 |
+| scan shift through every chain | all pass | chains 0 to 10 pass, on the routed partition and the placed top | `make scan-shift`, 9ac8b7d |
+| RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 003 and 007 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 003, a6d6b81 |
 
 Open items with their figures are listed in `signoff/pending`; the runs that
-decided something are recorded in `runs/`.
+decided something are recorded in `runs/`, and `runs/signoff.csv` holds the
+figures of the last recorded signoff run.
+
+## RTL freeze
+
+The RTL is frozen at commit 5ec912e, the last commit that changed `rtl/`.
+Both levels are laid out from it. An RTL change after the freeze needs a
+reason from a report, a review finding or a failing test, and the run record
+names it. The open findings DR-16, DR-21 and DR-22 of the design review are
+such reasons.
 
 ## Closed and open
 
 Closed: the specification, interface note and review table; the RTL of both
-levels at full size; the reference model and a ten-run testbench that passes
-on the RTL; constraints for both modes at both levels; both levels placed
-within 5% of the period; early sign-off of both levels (lock, sdc,
-constrained, exceptions, taps).
+levels at full size; the reference model and a ten-run testbench; constraints
+for both modes at both levels; the partition routed to GDS and signed off;
+the top's clock trunk; the project's own checks (scan shift, four-state
+reset, strobe and crossbar latency, flat timing, clock plan, power ratio,
+SLVT share, utilization, IR split), each with a fault case.
 
 Open:
-- the partition's timing at its `xbar_in` port, slew in the tables, the
-  crossing and scan entries of its sign-off configuration;
-- the top's clock trees, routing and GDS, views from the routed partition and
-  the whole sign-off run of the top;
+- the top's detailed route (the observation pins now enter on the band's
+  part of the east edge), its GDS and its whole signoff run, and with them
+  flat timing, the top's IR share and the clock-plan figures of the routed
+  top;
+- setup at the top: 20.6 ps short at global route in the estimator, whose
+  clock tree spreads its leaves over 45 ps;
+- the clock budget at the top: the partition pins arrive about 115 ps later
+  than planned, so every top flop lands over the 350 ps limit;
 - the planned sizes (the partition is about 2.4 times the plan at the smallest
-  accepted table depth) and the top utilization (34% against 52%);
-- the relative latency between branches across downlink runs (DR-16);
-- the project's own scripts for flat timing, clock plan figures and the IR
-  split; the power ratio on the routed design.
+  accepted table depth) and the top utilization (35% against 52%);
+- the relative latency between branches across downlink runs (DR-16), the
+  capture trigger after an observation reset (DR-21) and the merged table
+  index registers (DR-22).
 
 ## Using the repository
 
@@ -88,12 +108,13 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the partition's views, the top's synthesis and early sign-off of both levels |
-| `make branch-place` | `dpd_branch` from synthesis to detailed placement in `build/branch` |
-| `make branch-final` | the partition's clock trees, routing, fill, GDS and timing at SS and FF after extraction |
-| `make branch-views` | the partition's LEF and one Liberty view per corner (from the placed database, until the top moves to the routed one) |
-| `make top-place` | `lemhi_dpd` from synthesis to detailed placement in `build/top` |
-| `make scan-shift` | shift through every chain of both placed levels (about 6 minutes, not in CI) |
+| `make ci` | sign-off of the sources (lock, design, bench and coverage of both levels, mutants), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the views of the placed partition, the top's synthesis and early sign-off of both levels |
+| `make branch-place`, `make top-place` | one level from synthesis to detailed placement in `build/branch` or `build/top` |
+| `make branch-final` | the partition's clock trees, routing, ECO, fill, GDS and timing at SS and FF after extraction |
+| `make branch-place-views`, `make branch-views` | the partition's LEF and one Liberty view per corner, each corner in a session of its own, of the placed partition (for the top's placement) and of the routed one (for the rest) |
+| `make top-cts`, `make top-groute`, `make top-final` | the top's clock trunk and trees, global route, and detailed route to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and every own check, ending with a count (hours; not in CI) |
+| `make scan-shift`, `make flat-timing`, `make clock-plan`, `make power-ratio`, `make slvt-share`, `make utilization`, `make ir-split` | the own checks on the routed databases, each failing on a missing file |
 | `make four-state`, `make latency` | the four-state reset simulation and the latency check alone |
 
 Each project check has a `-fault` twin that feeds it a broken input from
