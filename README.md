@@ -11,12 +11,14 @@ controller that stops seven `clk_core` clock regions in uplink slots. The
 block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 `clk_dac3` and `clk_orx`.
 
-![lemhi_dpd placed](doc/images/lemhi_dpd_placed.png)
+![lemhi_dpd after global route](doc/images/lemhi_dpd_groute.png)
 
-The top after detailed placement (run 002): the four partitions (blue) along
-the south edge, the table store upright at the west end, the capture and
-accumulator SRAMs (orange) along the north edge, top cells green and flops dark
-blue.
+The top after its clock trunk and global route (run 010): the four
+partitions (blue) along the south edge, the table store upright at the west
+end, the capture and accumulator SRAMs (orange) along the north edge, the
+seven regional clock gates (red) clustered under the `clk_core` port, top
+cells green and flops dark blue. The picture is drawn by
+`scripts/layout_boxes.tcl` and `scripts/layout_png.py`.
 
 **The design is not signed off.** The partition `dpd_branch` is signed off:
 its whole signoff run gives SIGNOFF PASS (run 009). The top has its clock
