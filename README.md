@@ -45,18 +45,18 @@ yet. The RTL is frozen at commit 5ec912e.
 | TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency`, e56898e |
 | crossbar latency, all twelve pairs | at most 4 cycles, equal | 3 from the port for every pair | `make latency`, e56898e |
 | idle ratio per region on the workload | reported | branches 0.254 each, estimator 0.186, capture 0.186, loader 0.185 | `make clock-plan` (RTL part), 332afe4 |
-| partition cells | about 26,000 | 64,422 routed (57,362 at synthesis) at `TABLE_DEPTH` 16 (missed) | 006, 06e6b80 |
-| top cells | about 17,000 | 34,389 placed (missed) | 002, c98dc8e |
-| partition utilization | 58% | 64.2% routed | `make utilization`, 9ac8b7d |
-| top utilization | 52% | 35.2% placed (missed) | `make utilization`, 9ac8b7d |
+| partition cells | about 26,000 | 64,461 routed (57,362 at synthesis) at `TABLE_DEPTH` 16 (missed) | 009, dc0fbac |
+| top cells | about 17,000 | 37,878 at global route, with 294 clock delay buffers (29,379 at synthesis; missed) | 010, 15c9f77 |
+| partition utilization | 58% | 64.2% routed | `make utilization` on run 009, a5d1f5c |
+| top utilization | 52% | 36.0% at global route (missed) | `make utilization` on run 010, a5d1f5c |
 | outline | about 2:1 | 430.7 x 204.9 um (2.10:1), partitions 81.2 x 150.4 um | 002, c98dc8e |
-| SLVT share of cells | at most 28% | partition 5.6% (3,588 of 64,422) | `make slvt-share`, 9ac8b7d |
+| SLVT share of cells | at most 28% | partition 5.6% (3,588 of 64,461, routed), top 6.4% (2,408 of 37,878 at global route) | `make slvt-share` on runs 009 and 010, a5d1f5c |
 | uplink power over full load | at most 15% | 1.5% (2.26 of 146.24 mW at TT; estimate: routed partition, placed top, ideal clocks, typical-only SRAM views) | `make power-ratio`, 9ac8b7d |
 | static IR drop, partition share | 1% | VDD 0.265%, VSS 0.234% | 007 through `make ir-split`, 9ac8b7d |
 | static IR drop, top share | 2% | not run (no routed top) | |
 | flat timing across the hierarchy | 0 ps in every mode and corner | not run (no routed top) | |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state`, 4301387 |
-| scan shift through every chain | all pass | chains 0 to 10 pass, on the routed partition and the placed top | `make scan-shift`, 9ac8b7d |
+| scan shift through every chain | all pass | chains 0 to 10 pass, on the routed partition and the top after its clock trees and global route (1,964, 95 and 92 flops in the top's chains) | `make scan-shift` on runs 009 and 010, a5d1f5c |
 | RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 003 and 007 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 003, a6d6b81 |
 
