@@ -64,7 +64,8 @@ Detailed route
 --------------
 
 The table SRAMs' pins were reached this time. The router's violations fell
-from 9,090 to 504 over five passes and then stalled::
+from 9,090 to 504 over five passes and then only slowly, by a few dozen a
+pass::
 
     [INFO DRT-0199]   Number of violations = 9090.
     [INFO DRT-0199]   Number of violations = 1848.
@@ -73,6 +74,13 @@ from 9,090 to 504 over five passes and then stalled::
     [INFO DRT-0199]   Number of violations = 539.
     [INFO DRT-0199]   Number of violations = 504.
     [INFO DRT-0199]   Number of violations = 494.
+    [INFO DRT-0199]   Number of violations = 458.
+    [INFO DRT-0199]   Number of violations = 417.
+    [INFO DRT-0199]   Number of violations = 351.
+    [INFO DRT-0199]   Number of violations = 235.
+    [INFO DRT-0199]   Number of violations = 158.
+    [INFO DRT-0199]   Number of violations = 84.
+    [INFO DRT-0199]   Number of violations = 84.
 
 Every one of the 504 of the fifth pass (225 end-of-line keep-outs, 137 shorts, and spacing on
 M2 to M6) lies within x = 420 to 430 um and y = 150 to 170 um, the corner
@@ -85,5 +93,6 @@ east edge (checked by a floorplan run, which placed all of them there), so
 the next build of the top no longer needs that corner. This database predates
 that change.
 
-The route was left running at the landing of this record, so the top has no
-final database, GDS or signoff run from this pass.
+The route was still running, at 84 violations after 14 passes and about
+75 minutes, when this record landed, so the top has no final database, GDS or
+signoff run from this pass.

@@ -105,6 +105,6 @@ standard-cell area in um2.
      - -104.0
      - +8.5
      - 0
-     - 494 (pass 6)
+     - 84 (pass 14)
      -
 

@@ -180,7 +180,7 @@ for {set branch 0} {$branch < 4} {incr branch} {
 # register logic between branches 1 and 2, and the observation interface on
 # the east edge of the band. Pins beside the east partition had only its
 # 3.5 um margin to the die's edge to reach the band, and their routing
-# stalled there at 500 violations (run 010).
+# held most of the router's violations for over an hour (run 010).
 for {set branch 0} {$branch < 4} {incr branch} {
   set x0 $branch_x($branch)
   set x1 [expr {$x0 + $branch_width}]

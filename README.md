@@ -22,9 +22,9 @@ cells green and flops dark blue. The picture is drawn by
 
 **The design is not signed off.** The partition `dpd_branch` is signed off:
 its whole signoff run gives SIGNOFF PASS (run 009). The top has its clock
-trunk and a global route without overflow, but its detailed route stalled at
-504 violations in one corner (run 010), so it has no GDS and no signoff run
-yet. The RTL is frozen at commit 5ec912e.
+trunk and a global route without overflow, but its detailed route was still
+at 84 violations after 14 passes, all in one corner, when this landed
+(run 010), so it has no GDS and no signoff run yet. The RTL is frozen at commit 5ec912e.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ yet. The RTL is frozen at commit 5ec912e.
 | routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.2 ps, hold +8.9 ps | 009, dc0fbac |
 | whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks (run 007 before it failed on slew alone) | 009, dc0fbac |
 | top at global route, setup at SS and hold (SS and FF) | 0 ps | setup -20.6 ps on 11 endpoints, hold +8.5 ps, no overflow (run 008 on the earlier floorplan: +0.02 ps, +8.9 ps) | 010, 15c9f77 |
-| routed top and its whole signoff run | SIGNOFF PASS | not reached: detailed route stalled at 504 violations where the observation pins meet the band | 010, 15c9f77 |
+| routed top and its whole signoff run | SIGNOFF PASS | not reached: detailed route at 84 violations after 14 passes, all where the observation pins meet the band | 010, 15c9f77 |
 | partition `clk_core` pins at the top, spread | 150 ps, within 10 ps | 264.5 to 268.2 ps at SS (late, placement estimates; the arrival missed, the spread met) | 010, 15c9f77 |
 | top `clk_core` flops | 280 to 350 ps | 403 to 453 ps at SS at global route (missed: the trunk to the far partition takes 210 ps) | 010, 15c9f77 |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 213 to 232 ps, 18.9 ps (SS, with the SDC's BUFx2 driver; missed by 22 ps) | 009, dc0fbac |
