@@ -175,7 +175,8 @@ top-place: top-dplace
 # From the clock trees on, the top reads the views of the routed partition.
 # Its ECO stage is built but not yet in the chain: the final stage reads the
 # routed database.
-# As in the partition, repair from global route on may swap cells to SLVT.
+# As in the partition, repair from global route on may swap cells to SLVT,
+# and the top repairs slew again after its hold buffers.
 # The top uses 10% of its routing, but the strip between the partitions and
 # the capture SRAMs overflowed M2, M4 and M6 with the partition's adjustment of
 # 0.25 (run 008), so the top derates its layers less.
@@ -188,7 +189,7 @@ top_ENV += TOP_LAYER=M7 CLOCK_LAYERS=M4-M7 \
 TOP_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) build/branch/views/dpd_branch.lef
 
 $(eval $(call stage,top,cts,dplace.odb,lemhi_dpd/cts.tcl,$(TOP_SDC) $(ROUTED_VIEWS) flow/scan_order.tcl,$(TOP_ROUTED)))
-$(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
+$(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1 REPAIR_AFTER_HOLD=1))
 $(eval $(call stage,top,route,groute.odb,detail_route.tcl,,$(TOP_ROUTED)))
 $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1))
 $(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),route))

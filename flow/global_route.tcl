@@ -41,6 +41,16 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# At the top, hold buffers on the long nets between the partitions and the
+# band left 13 pins over the 320 ps slew limit (run 010). There, slew and
+# capacitance are repaired once more after hold, with the 25% slew margin
+# that the ECO stage keeps for signoff's extraction.
+if {[info exists ::env(REPAIR_AFTER_HOLD)] && $::env(REPAIR_AFTER_HOLD)} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 25 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

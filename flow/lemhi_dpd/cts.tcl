@@ -460,6 +460,116 @@ proc tap_sinks {tap} {
   return $sinks
 }
 
+# LEAVES
+# The tree builder ends its H-tree once a branch holds 15 clusters or fewer,
+# and drives them all from one buffer, so the far leaves of a wide tap come
+# late: at global route in run 010 the estimator's 38 leaves arrived from 432
+# to 486 ps, and its multiplier missed setup by the difference. Within each
+# tap, every leaf is brought to the tap's latest leaf, by delay buffers ahead
+# of it and then by its own size.
+proc tap_leaves {tap} {
+  set leaves {}
+  set pending [list $tap]
+  while {[llength $pending]} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [[[$driver findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend pending [$load getInst]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $driver ne $tap} {
+        dict lappend leaves [$driver getName] [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+  }
+  return $leaves
+}
+
+# A BUFx2 ahead of a leaf adds 20 to 40 ps there (placement estimates). A
+# loop that chased the latest leaf with whole buffers overshot it, and raised
+# the estimator's tree by 110 ps in eight rounds (a trial of this pass). So
+# each tap keeps the target of its latest leaf as first measured, a leaf
+# takes only the buffers that cannot overshoot it, and the leaf's own size
+# trims the rest.
+set leaf_goals {}
+dict for {region tap} [dict merge $taps [dict create orx $orx_tap]] {
+  set leaves [tap_leaves $tap]
+  if {[dict size $leaves] < 2} {
+    continue
+  }
+  set index 0
+  dict for {leaf sinks} $leaves {
+    dict set leaf_goals ${region}_leaf[incr index] [list [$block findInst $leaf] $sinks $region]
+  }
+}
+proc leaf_latest {goals} {
+  set latest {}
+  dict for {name goal} $goals {
+    lassign $goal leaf sinks region
+    set now [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    if {![dict exists $latest $region] || $now > [dict get $latest $region]} {
+      dict set latest $region $now
+    }
+  }
+  return $latest
+}
+set heads {}
+dict for {name goal} $leaf_goals {
+  dict set heads $name [[lindex $goal 0] findITerm A]
+}
+set targets [leaf_latest $leaf_goals]
+foreach {round step} {0 40.0 1 32.0} {
+  set added 0
+  dict for {name goal} $leaf_goals {
+    lassign $goal leaf sinks region
+    set gap [expr {[dict get $targets $region] - [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]}]
+    set buffers [expr {int(floor($gap / $step))}]
+    if {$buffers > 0} {
+      dict set heads $name [add_delay [dict get $heads $name] $buffers $name]
+      incr added $buffers
+    }
+  }
+  puts "Leaf round $round: $added delay buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The leaf buffer's own size then trims what is left.
+set leaf_sizes {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {name goal} $leaf_goals {
+  lassign $goal leaf sinks region
+  set goal_time [dict get $targets $region]
+  set best [[$leaf getMaster] getName]
+  set best_gap [expr {abs($goal_time - [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]])}]
+  if {$best_gap < 2.0} {
+    continue
+  }
+  foreach size $leaf_sizes {
+    $leaf swapMaster [$db findMaster $size]
+    set gap [expr {abs($goal_time - [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]])}]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  $leaf swapMaster [$db findMaster $best]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "[dict size $leaf_goals] leaves balanced within their taps"
+set spread {}
+dict for {name goal} $leaf_goals {
+  lassign $goal leaf sinks region
+  dict lappend spread $region [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+}
+dict for {region means} $spread {
+  puts [format "Leaves %-10s %3d  means %6.1f to %6.1f ps, target %6.1f ps" $region [llength $means] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [dict get $targets $region]]
+}
+
 set heads {}
 dict for {region tap} $taps {
   dict set heads $region [list [$tap findITerm A] [tap_sinks $tap] $target]
