@@ -14,7 +14,8 @@ gds = "build/top/final.gds"
 
 # PORT BUDGETS
 # The specification's budgets hold in shift mode too, and the scan ports
-# get 400 ps each way of the tester's 10 ns.
+# get 400 ps each way of the tester's 10 ns. As in the functional mode, the
+# observation and converter budgets count from the clock at the pin.
 
 [[timing.port]]
 name = "tx*"
@@ -48,6 +49,7 @@ load_ff = 10
 name = "orx_data*"
 modes = ["shift"]
 input_ns = [0.0, 1.12]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -55,6 +57,7 @@ load_ff = 10
 name = "orx_sel*"
 modes = ["shift"]
 output_ns = [0.0, 0.445]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -62,6 +65,7 @@ load_ff = 10
 name = "dac*"
 modes = ["shift"]
 output_ns = [0.0, 0.405]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -102,6 +106,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the host port decodes byte addresses of 32-bit words and ignores bits 1:0 (interface note, Host registers)"
 
 # CROSSINGS
 # clk_axi and clk_core are related above, so the host handshake is timed and
