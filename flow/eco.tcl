@@ -64,19 +64,30 @@ puts "ECO: [llength $changed] new or resized cells"
 # REROUTE
 # Routed nets kept their wires, and the router then reported a million
 # violations against them in its first pass, so every signal net is routed
-# again along the new guides.
-set nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr nets
+# again. The partition also routes every net again in the incremental global
+# route. At the top that overflowed (GRT-0232, run 011), so there only the
+# changed nets get new guides, and the others are routed again along their
+# old ones.
+proc destroy_signal_wires {block} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
     }
   }
+  puts "ECO: $nets nets rerouted"
 }
-puts "ECO: $nets nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+if {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  destroy_signal_wires $block
+} else {
+  destroy_signal_wires $block
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+}
 
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
