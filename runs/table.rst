@@ -107,4 +107,33 @@ standard-cell area in um2.
      - 0
      - 84 (pass 14)
      -
-
+   * - 011
+     - 83d8c7c
+     - lemhi_dpd
+     - global route
+     - -16.0
+     - -131.2
+     - +6.1
+     - 0
+     -
+     -
+   * - 011
+     - 83d8c7c
+     - lemhi_dpd
+     - routed, extracted, SS / FF
+     - -30.5
+     - -137.5
+     - -14.4 (FF)
+     - 0
+     - 0
+     - 4,277
+   * - 011
+     - 83d8c7c
+     - lemhi_dpd
+     - whole signoff of run 011: FAIL
+     - -30.5
+     - -137.5
+     - -14.4
+     -
+     - pass
+     - 4,277
