@@ -35,10 +35,17 @@ set_output_delay {*}$axi -max 890 $host_outputs
 set_output_delay {*}$axi -min 0 $host_outputs
 
 # OBSERVATION
-set_input_delay -clock clk_orx -max 1120 [get_ports orx_data*]
-set_input_delay -clock clk_orx -min 0 [get_ports orx_data*]
-set_output_delay -clock clk_orx -max 445 [get_ports orx_sel*]
-set_output_delay -clock clk_orx -min 0 [get_ports orx_sel*]
+# In shift mode the tester drives these ports like its others, so there the
+# budgets count from the mean register clock.
+if {$observation_reference eq "pin"} {
+  set orx [list -clock clk_orx]
+} else {
+  set orx [at_mean_arrival clk_orx]
+}
+set_input_delay {*}$orx -max 1120 [get_ports orx_data*]
+set_input_delay {*}$orx -min 0 [get_ports orx_data*]
+set_output_delay {*}$orx -max 445 [get_ports orx_sel*]
+set_output_delay {*}$orx -min 0 [get_ports orx_sel*]
 
 # CONVERTERS
 foreach branch {0 1 2 3} {

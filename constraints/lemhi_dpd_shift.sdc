@@ -15,5 +15,6 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+set observation_reference mean
 source constraints/lemhi_dpd_interfaces.sdc
 source constraints/lemhi_dpd_crossings.sdc

@@ -192,7 +192,7 @@ $(eval $(call stage,top,cts,dplace.odb,lemhi_dpd/cts.tcl,$(TOP_SDC) $(ROUTED_VIE
 $(eval $(call stage,top,groute,cts.odb,global_route.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1 REPAIR_AFTER_HOLD=1))
 $(eval $(call stage,top,route,groute.odb,detail_route.tcl,,$(TOP_ROUTED)))
 $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC),$(TOP_ROUTED) SLVT_ALLOWED=1 ECO_KEEP_GUIDES=1))
-$(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),route))
+$(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),eco))
 TOP_VIEW_LIBS = MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib'
 $(eval $(call timing,top,cts,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
 $(eval $(call timing,top,groute,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
