@@ -216,6 +216,45 @@ hold repair, reroute) mended setup to +1.7 ps and hold to +10.0 ps on its
 own extraction with 26 slew buffers and 436 hold buffers, but its reroute
 stopped in the incremental global route (GRT-0232, congestion), since it
 routed all 40,189 nets again there. At the top it now gives new guides to the
-changed nets only and reroutes every net along the guides. Its detailed route was still
-running (8,826 violations after the first pass) when this record was
-written.
+changed nets only and reroutes every net along the guides (commit fe00c36): no router
+violation after seven passes (8,826 after the first), 39,660 nets routed
+again, and the final stage now reads the ECO database (commit eb533ac).
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed top, extracted
+     - setup WNS at SS (ps)
+     - setup TNS at SS (ps)
+     - hold WNS at FF (ps)
+     - pins over 320 ps
+   * - before the ECO
+     - -30.5
+     - -137.5
+     - -14.4
+     - 17
+   * - after the ECO
+     - -16.6
+     - -37.3
+     - +6.6
+     - 0
+
+Setup still misses on the same estimator paths: the repair's 1.7 ps of margin
+on its own extraction did not survive the reroute, and the launching leaf
+still arrives 45 ps after the capturing one (430.1 against 385.3 ps). The
+cure lies in the estimator's tree, not in the data path.
+
+``signoff run --only slack,electrical,clocks`` and ``--only lock,sdc`` on the
+ECO database (with the shift SDC of commit eb533ac)::
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.016597 ns (at least 0) ... 7 of 6054 endpoints miss
+    OPEN  clocks       20 of 22 items passed
+            fail slew/func/TT: 102.77 ps (at most 60), u_observe/u_capture_orx/obs_wdata[2]$_DFF_P_/CLK; 47 of 2181 pins over
+    PASS  sdc          28 of 28 items passed
+
+Electrical passes (its pending row went), and hold passes in every mode and
+corner. The clock slew grew a little with the reroute. Scan shift passes
+on the ECO's netlist (all eleven chains); flat timing, the clock plan, IR
+drop and power were not run again on it, and no whole signoff run has
+judged it.

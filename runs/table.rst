@@ -137,3 +137,13 @@ standard-cell area in um2.
      -
      - pass
      - 4,277
+   * - 011
+     - eb533ac
+     - lemhi_dpd
+     - ECO, routed, extracted, SS / FF
+     - -16.6
+     - -37.3
+     - +6.6 (FF)
+     - 0
+     - 0
+     -

@@ -13,19 +13,21 @@ block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 
 ![lemhi_dpd routed](doc/images/lemhi_dpd_final.png)
 
-The routed top (run 011), its routing metals M2 to M7 drawn from the GDS by
-`scripts/gds_png.py`: the four partitions along the south edge, the table
-store upright at the west end, the capture and accumulator SRAMs along the
-north edge and the top's logic in the band between them, under the power
-straps.
+The routed top after its ECO (run 011), its routing metals M2 to M7 drawn
+from the GDS by `scripts/gds_png.py`: the four partitions along the south
+edge, the table store upright at the west end, the capture and accumulator
+SRAMs along the north edge and the top's logic in the band between them,
+under the power straps.
 
 **The design is not signed off.** The partition `dpd_branch` is signed off:
 its whole signoff run gives SIGNOFF PASS (run 009). The top is routed to GDS
-with no router violation (run 011), and its whole signoff run in both modes
-passes 23 checks (bench, gatesim, equivalence, mutants, routing, DRC, LVS,
-power and more) and fails on slack (setup -30.5 ps at SS, hold -14.4 ps at FF),
-slew (17 pins), clock slew at TT (42 pins) and static IR drop (2.93% against
-2%). The RTL is frozen at commit 5ec912e.
+with no router violation (run 011). Its whole signoff run in both modes, on
+the routed database, passes 23 checks (bench, gatesim, equivalence,
+mutants, routing, DRC, LVS, power and more) and fails on slack, slew, clock
+slew at TT and static IR drop (2.93% against 2%). The top's ECO stage, now
+in the chain to the final database, mends slew and hold and leaves setup
+16.6 ps short in the estimator and the clock slew of the observation
+capture, both caused by the clock tree. The RTL is frozen at commit 5ec912e.
 
 ## Targets and results
 
@@ -33,8 +35,8 @@ slew (17 pins), clock slew at TT (42 pins) and static IR drop (2.93% against
 |---|---|---|---|
 | routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.2 ps, hold +8.9 ps | 009, dc0fbac |
 | whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks (run 007 before it failed on slew alone) | 009, dc0fbac |
-| routed top, setup at SS and hold at FF (extracted) | 0 ps | setup -30.5 ps on 14 estimator endpoints, hold -14.4 ps on 56 SRAM pins (global route: -16.0 ps, +6.1 ps) | 011, 83d8c7c |
-| routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC and LVS among them); slack, electrical, clocks and ir fail, and structure and sdc on two configuration faults mended since | 011, 83d8c7c |
+| routed top, setup at SS and hold at FF (extracted) | 0 ps | after the ECO: setup -16.6 ps on 7 estimator endpoints, hold +6.6 ps (before it: -30.5 ps, -14.4 ps) | 011, eb533ac |
+| routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF FAIL before the ECO: 23 checks pass (DRC and LVS among them), slack, electrical, clocks and ir fail, structure and sdc failed on configuration faults mended since; after the ECO, electrical and sdc pass and slack and clocks stay open (checks run alone) | 011, 83d8c7c and eb533ac |
 | partition `clk_core` pins at the top, spread | 150 ps, within 10 ps | 241.2 to 266.7 ps at SS, extracted (missed; 2.9 ps apart on the placement estimates that balanced them) | `make clock-plan` on run 011, 83d8c7c |
 | top `clk_core` flops | 280 to 350 ps | 381.7 to 449.7 ps at SS, extracted (missed: the trunk to the far partition takes about 210 ps) | `make clock-plan` on run 011, 83d8c7c |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 213 to 232 ps, 18.9 ps (SS, with the SDC's BUFx2 driver; missed by 22 ps) | 009, dc0fbac |
@@ -57,7 +59,7 @@ slew (17 pins), clock slew at TT (42 pins) and static IR drop (2.93% against
 | static IR drop, top share | 2% | VDD 2.93%, VSS 2.64% (missed); with the partition's share VDD 3.20% and VSS 2.87% against 3% | 011 through `make ir-split`, 83d8c7c |
 | flat timing across the hierarchy | 0 ps in every mode and corner | fails on the top's own paths (setup -30.5 ps func SS, hold -14.4 ps FF); every path across the partition boundary meets, the closest crossbar setup +83.9 ps | `make flat-timing` on run 011, 83d8c7c |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state`, 4301387 |
-| scan shift through every chain | all pass | chains 0 to 10 pass on the final netlists of both levels (1,964, 95 and 92 flops in the top's chains, 3,725 and 45 in each partition's) | `make scan-shift` on runs 009 and 011, 83d8c7c |
+| scan shift through every chain | all pass | chains 0 to 10 pass on the final netlists of both levels, the top's before and after its ECO (1,964, 95 and 92 flops in the top's chains, 3,725 and 45 in each partition's) | `make scan-shift` on runs 009 and 011, eb533ac |
 | RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 003 and 007 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 003, a6d6b81 |
 
@@ -83,11 +85,9 @@ reset, strobe and crossbar latency, flat timing, clock plan, power ratio,
 SLVT share, utilization, IR split), each with a fault case.
 
 Open:
-- the top's timing and electrical misses of run 011 (setup in the estimator,
-  hold at the SRAM pins, 17 slew pins), which its ECO stage mends on its own
-  extraction but which no signoff run has judged yet, the clock slew of two
-  `clk_orx` repair buffers and one capture leaf, and the top's static IR
-  drop;
+- at the top, setup in the estimator (16.6 ps short after the ECO, from the
+  spread of its clock tree), the clock slew of two `clk_orx` repair buffers
+  and one capture leaf, and the static IR drop;
 - the clock budget at the top: the partition pins arrive about 100 ps later
   than planned and 25.5 ps apart once routed, so every top flop lands over
   the 350 ps limit;
@@ -115,8 +115,7 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 | `make branch-place`, `make top-place` | one level from synthesis to detailed placement in `build/branch` or `build/top` |
 | `make branch-final` | the partition's clock trees, routing, ECO, fill, GDS and timing at SS and FF after extraction |
 | `make branch-place-views`, `make branch-views` | the partition's LEF and one Liberty view per corner, each corner in a session of its own, of the placed partition (for the top's placement) and of the routed one (for the rest) |
-| `make top-cts`, `make top-groute`, `make top-final` | the top's clock trunk and trees, global route, and detailed route to GDS |
-| `make top-eco` | the top's ECO on the routed database (slew with a 25% margin, setup, hold, reroute); not yet in the chain to `top-final` |
+| `make top-cts`, `make top-groute`, `make top-final` | the top's clock trunk and trees, global route, detailed route, ECO, fill, GDS and timing at SS and FF after extraction |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and every own check, ending with a count (hours; not in CI) |
 | `make scan-shift`, `make flat-timing`, `make clock-plan`, `make power-ratio`, `make slvt-share`, `make utilization`, `make ir-split` | the own checks on the routed databases, each failing on a missing file |
 | `make four-state`, `make latency` | the four-state reset simulation and the latency check alone |
