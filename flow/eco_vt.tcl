@@ -26,14 +26,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 
-puts "ECO vt: before"
-report_worst_slack -max
-report_worst_slack -min
-
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# A level's own clock trim (ECO_VT_CLOCK_TCL) swaps flavours of clock
+# buffers first, so that the setup swaps see its clock.
+if {[info exists ::env(ECO_VT_CLOCK_TCL)]} {
+  source $::env(ECO_VT_CLOCK_TCL)
+}
+
+puts "ECO vt: before"
+report_worst_slack -max
+report_worst_slack -min
+
 # The resizer reports each swap to the global router, which must be loaded.
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {

@@ -65,3 +65,29 @@ ir-split-fault:
 	  echo "ir-split-fault: the check passed a drop over the share"; exit 1; fi
 	grep -q "^ir_split: FAIL dpd_branch VDD 1.320% above its share of 1%$$" $(OWN_CHECKS_OUT)/ir_over_share.log
 	@echo "ir-split-fault: the drop over the share was caught"
+
+# IR OF THE TOP WITH SPREAD PARTITION CURRENTS
+# Signoff's ir check feeds each partition's current in at the partition's
+# centre; scripts/ir_top_spread.sh spreads it over the partition's straps,
+# after its centre model has reproduced signoff's figures.
+IR_BRANCH_ODB ?= build/branch/final.odb
+IR_TOP_ODB ?= build/top/final.odb
+IR_SPREAD_OUT ?= $(OWN_CHECKS_OUT)/ir_top_spread
+
+.PHONY: ir-top-spread ir-top-spread-fault ir-split-spread
+
+ir-top-spread:
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/ir_top_spread.sh $(IR_BRANCH_ODB) $(IR_BRANCH_RUN) $(IR_TOP_ODB) $(IR_TOP_RUN) $(IR_SPREAD_OUT)
+
+# Each partition's current in one sink at its centre must fail.
+ir-top-spread-fault:
+	mkdir -p $(OWN_CHECKS_OUT)
+	if PLATFORM_DIR=$(PLATFORM_DIR) scripts/ir_top_spread.sh $(IR_BRANCH_ODB) $(IR_BRANCH_RUN) $(IR_TOP_ODB) $(IR_TOP_RUN) \
+	  $(OWN_CHECKS_OUT)/ir_top_lumped lumped > $(OWN_CHECKS_OUT)/ir_top_lumped.log; then \
+	  echo "ir-top-spread-fault: the check passed the lumped partition currents"; exit 1; fi
+	grep -q "^ir_top_spread: FAIL VDD lumped .* above 2.0%$$" $(OWN_CHECKS_OUT)/ir_top_lumped.log
+	@echo "ir-top-spread-fault: the lumped partition currents were caught"
+
+# The split with the top's figures from the spread model.
+ir-split-spread:
+	scripts/ir_split.py dpd_branch=$(IR_BRANCH_RUN) lemhi_dpd=$(IR_TOP_RUN) spread=$(IR_SPREAD_OUT)/figures.tsv

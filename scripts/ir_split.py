@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-# Usage: ir_split.py dpd_branch=RUN_FOLDER lemhi_dpd=RUN_FOLDER
+# Usage: ir_split.py dpd_branch=RUN_FOLDER lemhi_dpd=RUN_FOLDER [spread=FIGURES]
+#
+# With spread=, the top's figure for each rail is that of the spread model of
+# scripts/ir_top_spread.sh (its figures.tsv), which spreads each partition's
+# current over the partition's supply straps where signoff's ir check puts it
+# in at the partition's centre; signoff's figure is printed beside it.
 
 import hashlib
 import json
@@ -59,19 +64,57 @@ def level_drops(level, folder):
     if not drops:
         fail(f"{level}, no drop figure in the ir check of {path}")
         return None
+    return drops
+
+
+def spread_drops(path, tool):
+    if not os.path.isfile(path):
+        fail(f"lemhi_dpd, no spread figures {path}")
+        return None
+    drops = {}
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines or lines[0].split("\t") != ["rail", "model", "drop_pct"]:
+        fail(f"lemhi_dpd, {path} has no header rail, model, drop_pct")
+        return None
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"unparsed line in {path}: {line}")
+            continue
+        net, model, pct = fields
+        try:
+            value = float(pct)
+        except ValueError:
+            fail(f"unparsed line in {path}: {line}")
+            continue
+        if model == "spread":
+            drops[net] = value
+    for net in sorted(tool or {}):
+        if net not in drops:
+            fail(f"lemhi_dpd, {path} has no spread figure for {net}")
+        else:
+            print(f"ir_split: lemhi_dpd {net} signoff {tool[net]:.3f}%, spread model {drops[net]:.3f}%")
+    return drops or None
+
+
+def judge(level, drops):
     share = SHARES[level]
     for net, drop in sorted(drops.items()):
         if drop > share:
             fail(f"{level} {net} {drop:.3f}% above its share of {share:.0f}%")
         else:
             print(f"ir_split: {level} {net} {drop:.3f}% within its share of {share:.0f}%")
-    return drops
 
 
 def main():
     folders = {}
+    spread = None
     for argument in sys.argv[1:]:
         level, _, folder = argument.partition("=")
+        if level == "spread" and folder:
+            spread = folder
+            continue
         if level not in SHARES or not folder:
             sys.exit(f"ir_split: unknown argument {argument}")
         folders[level] = folder
@@ -80,6 +123,11 @@ def main():
             fail(f"no run folder given for {level}")
 
     drops = {level: level_drops(level, folder) for level, folder in folders.items()}
+    if spread is not None and drops.get("lemhi_dpd"):
+        drops["lemhi_dpd"] = spread_drops(spread, drops["lemhi_dpd"])
+    for level in SHARES:
+        if drops.get(level):
+            judge(level, drops[level])
 
     # SUM
     # A partition's cells see the top's drop at its pins plus their own.

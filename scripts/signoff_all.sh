@@ -53,8 +53,10 @@ wait
 step signoff_top signoff run signoff/lemhi_dpd.toml -j 4 --out build/signoff/lemhi_dpd &
 own_checks &
 wait
-# The IR split reads both signoff runs.
-step ir_split make ir-split
+# The IR split reads both signoff runs, with the top's figures from the
+# analysis that spreads each partition's current over its straps.
+step ir_top_spread make ir-top-spread
+step ir_split make ir-split-spread
 
 passed=$(grep -lx pass "$status_dir"/* | wc -l)
 failures=$(grep -lx FAIL "$status_dir"/* | xargs -r -n1 basename | tr '\n' ' ')

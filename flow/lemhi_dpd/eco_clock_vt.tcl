@@ -1,0 +1,159 @@
+# Partition pin trim, sourced by flow/eco_vt.tcl on the extracted ECO
+# database before its setup swaps.
+#
+# The clock ECO (flow/lemhi_dpd/eco_clock.tcl) balances the four partitions'
+# clk_core pins at the slow corner before the repair round, whose reroute
+# then moves them again: run 013 ended with the pins 8.1 ps apart at SS and
+# 11.4 ps at FF (clock plan), against 10 ps. Here the buffers of each
+# partition's own trunk chain (between the pin and its regional gate, each
+# driving the next alone) change threshold flavour only, LVT, SLVT or RVT of
+# the same cell, which keeps every wire and so the extracted parasitics.
+# Delay moves about twice as far at SS as at FF on a gate and less on a
+# wire, so the chains, which differ in their mix of gates and wire, can
+# bring both corners together. Each step takes the one swap that most
+# lowers the larger of the two spreads, the slow corner read as the latest
+# arrival and the fast one as the earliest, and the steps end when no swap
+# gains 0.2 ps. A swap may not raise a chain's worst slew above its own
+# before the trim or 50 ps. If the trim leaves the worst hold slack below
+# the smaller of its value before and ECO_CLOCK_VT_HOLD ps (default 3), it
+# is undone.
+
+set trim_hold [expr {[info exists ::env(ECO_CLOCK_VT_HOLD)] ? $::env(ECO_CLOCK_VT_HOLD) : 3.0}]
+set trim_db [ord::get_db]
+set trim_block [ord::get_db_block]
+
+proc trim_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc trim_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc trim_flavours {master} {
+  set stem [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+  set found {}
+  foreach flavour {L SL R} {
+    if {[[ord::get_db] findMaster ${stem}_ASAP7_75t_$flavour] ne "NULL"} {
+      lappend found ${stem}_ASAP7_75t_$flavour
+    }
+  }
+  return $found
+}
+
+# The chains, from each partition's pin up to the first cell that is not a
+# buffer driving the chain alone.
+set trim_chains {}
+foreach inst [$trim_block getInsts] {
+  if {[[$inst getMaster] getName] ne "dpd_branch"} {
+    continue
+  }
+  set iterm [$inst findITerm clk_core]
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [trim_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[llength [[[$driver findITerm Y] getNet] getITerms]] != 2} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  dict set trim_chains [$inst getName] [list [trim_sta_pin $iterm] $chain]
+}
+if {[dict size $trim_chains] != 4} {
+  error "ECO clock trim: [dict size $trim_chains] partition pins, not 4"
+}
+
+proc trim_spreads {} {
+  set slow {}
+  set fast {}
+  dict for {name chain} $::trim_chains {
+    lappend slow [get_property [lindex $chain 0] arrival_max_rise]
+    lappend fast [get_property [lindex $chain 0] arrival_min_rise]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+    [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
+}
+proc trim_cost {} {
+  return [tcl::mathfunc::max {*}[trim_spreads]]
+}
+proc trim_chain_slew {chain} {
+  lassign $chain pin buffers
+  set worst [get_property $pin slew_max]
+  foreach buffer $buffers {
+    set worst [expr {max($worst, [get_property [trim_sta_pin [$buffer findITerm A]] slew_max])}]
+  }
+  return $worst
+}
+proc trim_report {label} {
+  set line "ECO clock trim: $label"
+  dict for {name chain} $::trim_chains {
+    set pin [lindex $chain 0]
+    append line [format "  %s %.1f/%.1f" $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  lassign [trim_spreads] slow fast
+  puts [format "%s ps (SS/FF), spread %.1f ps at SS, %.1f ps at FF" $line $slow $fast]
+}
+
+set hold_before [sta::worst_slack_cmd min]
+set originals {}
+set slew_bounds {}
+dict for {name chain} $trim_chains {
+  foreach buffer [lindex $chain 1] {
+    dict set originals [$buffer getName] [[$buffer getMaster] getName]
+  }
+  dict set slew_bounds $name [expr {max(50.0, [trim_chain_slew $chain])}]
+}
+trim_report before
+set cost [trim_cost]
+set swaps 0
+while {$swaps < 40} {
+  set best_cost [expr {$cost - 0.2}]
+  set best_buffer ""
+  set best_master ""
+  dict for {name chain} $trim_chains {
+    foreach buffer [lindex $chain 1] {
+      set current [[$buffer getMaster] getName]
+      foreach master [trim_flavours $current] {
+        if {$master eq $current} {
+          continue
+        }
+        $buffer swapMaster [$trim_db findMaster $master]
+        set trial [trim_cost]
+        if {$trial < $best_cost && [trim_chain_slew $chain] <= [dict get $slew_bounds $name]} {
+          set best_cost $trial
+          set best_buffer $buffer
+          set best_master $master
+        }
+      }
+      $buffer swapMaster [$trim_db findMaster $current]
+    }
+  }
+  if {$best_buffer eq ""} {
+    break
+  }
+  puts [format "ECO clock trim: %s %s to %s, larger spread %.1f to %.1f ps" [$best_buffer getName] \
+    [[$best_buffer getMaster] getName] $best_master $cost $best_cost]
+  $best_buffer swapMaster [$trim_db findMaster $best_master]
+  set cost $best_cost
+  incr swaps
+}
+trim_report after
+set hold_after [sta::worst_slack_cmd min]
+set hold_floor [expr {min($hold_before, $trim_hold * 1e-12)}]
+puts [format "ECO clock trim: %d swaps, worst hold slack %.1f ps before, %.1f ps after" \
+  $swaps [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+if {$hold_after < $hold_floor} {
+  dict for {name master} $originals {
+    [$trim_block findInst $name] swapMaster [$trim_db findMaster $master]
+  }
+  puts "ECO clock trim: undone, since hold fell below [format %.1f [expr {$hold_floor * 1e12}]] ps"
+  trim_report undone
+}
