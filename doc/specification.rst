@@ -553,6 +553,15 @@ the top. The cells of a partition see the drop of the top at the M5 pins plus
 the drop of the partition grid below them, so the two add. Each level is
 signed off against its share, and a check of the project adds the two.
 
+At the top a partition's current enters the top's grid where its cells draw
+it: each piece of a partition strap carries the current of the cells nearest
+it. Signoff's ir check instead feeds a hardened partition's whole current
+into its straps at one height, the partition's centre, and so reads the top
+about a point over its share (run 016). The top's share is therefore judged
+by the project's spread analysis, which maps the power of every partition
+cell onto the strap pieces beside it, and which gives the check's own figure
+when it models the partition as the check does.
+
 The chip feeds the block from a bump array, modelled as follows.
 
 - The bumps of each rail lie 50 um apart in both directions, and the rails are
