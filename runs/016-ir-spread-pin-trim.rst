@@ -71,3 +71,26 @@ changes no wire) reads the pins 5.1 ps apart at SS (258.5 to 263.7 ps) and
 6.9 ps at FF (156.3 to 163.2 ps). The top's flops stay at up to 449.8 ps at
 SS against 350 ps. The trim runs in the top's threshold stage from this
 commit on.
+
+What the spread figure rests on
+-------------------------------
+
+A separate probe of the analysis on the same databases found:
+
+- The sinks carry the current as intended: 35.39 to 35.53 mA crosses the
+  M5 to M6 vias of each partition against the map's 35.39 mA, and the
+  current through the M8 to M9 vias (226.75 mA) equals the top's cells and
+  SRAMs plus four partitions at 0.7 V. Each sink sits up to 2 um from the
+  via of its band, so about a fifth of the current enters through the
+  neighbouring M6 strap, which moves no figure.
+- Band heights of 2.7 and 10.8 um, or equal power on every sink, leave the
+  worst drop at 11.66 mV. They move only the drop at the partition straps
+  (1.45 to 2.70 mV).
+- The worst point (240.4, 201.2 um) is the top's own: signoff's voltage
+  file has the same 11.66 mV there. Between the SRAMs at the north edge the
+  M2 to M3 via stacks stand 43 um apart (x 235.8 to 279.1 um), and the
+  clock trunk buffers in that strip draw through the M1 and M2 rails alone.
+  Away from it no top cell below y = 195 um sees more than 5.04 mV. The
+  top's margin to its 2% share, 0.33 points, is set by that strip.
+- The analysis checked the top's database against its signoff run but not
+  the partition's; it now checks both.

@@ -20,7 +20,7 @@ branch_odb=$1 branch_run=$2 top_odb=$3 top_run=$4 out=$5 model=${6:-spread}
 limit=2.0
 volts=0.7
 rc=${PLATFORM_DIR:?PLATFORM_DIR is not set}/setRC.tcl
-for file in "$branch_odb" "$top_odb" "$branch_run/power/instances.tsv" \
+for file in "$branch_odb" "$top_odb" "$branch_run/power/instances.tsv" "$branch_run/report.json" \
   "$top_run/power/instances.tsv" "$top_run/report.json" "$rc"; do
   if [ ! -f "$file" ]; then
     echo "ir_top_spread: FAIL missing $file"
@@ -81,18 +81,21 @@ done
 
 # CALIBRATION
 # The centre model must reproduce signoff's figure for each rail.
-# The run must be of this database.
-if ! python3 - "$top_run/report.json" "$out/figures.tsv" "$top_odb" <<'EOF'
+# Each run must be of its database.
+if ! python3 - "$top_run/report.json" "$out/figures.tsv" "$top_odb" "$branch_run/report.json" "$branch_odb" <<'EOF'
 import hashlib, json, re, sys
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()
+for run, database in ((sys.argv[1], sys.argv[3]), (sys.argv[4], sys.argv[5])):
+    inputs = json.load(open(run)).get("inputs", {})
+    if digest(database) not in [value for name, value in inputs.items() if name.endswith(".odb")]:
+        print(f"ir_top_spread: FAIL {database} is not the database of the signoff run in {run}")
+        sys.exit(1)
 report = json.load(open(sys.argv[1]))
-hasher = hashlib.sha256()
-with open(sys.argv[3], "rb") as stream:
-    for chunk in iter(lambda: stream.read(1 << 20), b""):
-        hasher.update(chunk)
-recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")]
-if hasher.hexdigest() not in recorded:
-    print(f"ir_top_spread: FAIL {sys.argv[3]} is not the database of the signoff run in {sys.argv[1]}")
-    sys.exit(1)
 items = report.get("checks", {}).get("ir", {}).get("items", [])
 tool = {}
 for item in items:
