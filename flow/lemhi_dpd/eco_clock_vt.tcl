@@ -157,3 +157,125 @@ if {$hold_after < $hold_floor} {
   puts "ECO clock trim: undone, since hold fell below [format %.1f [expr {$hold_floor * 1e12}]] ps"
   trim_report undone
 }
+
+# TAP TRIM
+# The region taps of clk_core are balanced by delay chains that the
+# clock-tree stage sized on placement estimates, and the ECO's clock round
+# balances leaves only within a tap. Run 017 routed the branch3 tap's
+# registers about 60 ps after the others, which put the lane 3 ingress
+# registers 58 ps off the mean of the clk_core port registers, against
+# signoff's 44 ps. Each tap's delay chain (the buffers ahead of the tap,
+# each driving the next alone) changes flavour here until the tap's mean
+# register arrival comes nearest the median of the taps at SS and FF
+# together, in steps of at least 0.5 ps.
+proc trim_tap_registers {tap} {
+  set registers {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend registers [trim_sta_pin $iterm]
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+proc trim_tap_means {registers} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $registers {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$slow / [llength $registers]}] [expr {$fast / [llength $registers]}]]
+}
+
+set tap_trims {}
+foreach region {core branch0 branch1 branch2 branch3 estimator capture loader} {
+  set tap [$trim_block findInst clk_${region}_tap]
+  if {$tap eq "NULL"} {
+    error "ECO clock trim: no tap clk_${region}_tap"
+  }
+  set chain {}
+  set net [[$tap findITerm A] getNet]
+  while {1} {
+    set driver [trim_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [llength [[[$driver findITerm Y] getNet] getITerms]] != 2} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set registers [trim_tap_registers $tap]
+  if {[llength $registers] == 0} {
+    error "ECO clock trim: no register behind clk_${region}_tap"
+  }
+  dict set tap_trims $region [list $chain $registers]
+}
+proc trim_tap_median {index} {
+  set values [lmap {region trim} $::tap_trims {lindex [trim_tap_means [lindex $trim 1]] $index}]
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  return [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]]
+    : ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+set goal_slow [trim_tap_median 0]
+set goal_fast [trim_tap_median 1]
+puts [format "ECO clock trim: tap goal %.1f ps at SS, %.1f ps at FF" $goal_slow $goal_fast]
+set tap_hold_before [sta::worst_slack_cmd min]
+set tap_originals {}
+dict for {region trim} $tap_trims {
+  lassign $trim chain registers
+  foreach buffer $chain {
+    dict set tap_originals [$buffer getName] [[$buffer getMaster] getName]
+  }
+  proc trim_tap_cost {registers} {
+    lassign [trim_tap_means $registers] slow fast
+    return [expr {max(abs($slow - $::goal_slow), abs($fast - $::goal_fast))}]
+  }
+  lassign [trim_tap_means $registers] slow_before fast_before
+  set cost [trim_tap_cost $registers]
+  set swaps 0
+  while {$swaps < 30} {
+    set best_cost [expr {$cost - 0.5}]
+    set best_buffer ""
+    foreach buffer $chain {
+      set current [[$buffer getMaster] getName]
+      foreach master [trim_flavours $current] {
+        if {$master eq $current} {
+          continue
+        }
+        $buffer swapMaster [$trim_db findMaster $master]
+        set trial [trim_tap_cost $registers]
+        if {$trial < $best_cost} {
+          set best_cost $trial
+          set best_buffer $buffer
+          set best_master $master
+        }
+      }
+      $buffer swapMaster [$trim_db findMaster $current]
+    }
+    if {$best_buffer eq ""} {
+      break
+    }
+    $best_buffer swapMaster [$trim_db findMaster $best_master]
+    set cost $best_cost
+    incr swaps
+  }
+  lassign [trim_tap_means $registers] slow fast
+  puts [format "ECO clock trim: tap %-9s %4d registers, %2d chain buffers, %2d swaps, %.1f/%.1f ps before, %.1f/%.1f ps after (SS/FF)" \
+    $region [llength $registers] [llength $chain] $swaps $slow_before $fast_before $slow $fast]
+}
+set tap_hold_after [sta::worst_slack_cmd min]
+puts [format "ECO clock trim: taps, worst hold slack %.1f ps before, %.1f ps after" \
+  [expr {$tap_hold_before * 1e12}] [expr {$tap_hold_after * 1e12}]]
