@@ -211,8 +211,12 @@ TOP_ECO = ECO_ROUNDS='clock repair' ECO_REROUTE=changed ECO_CLOCK_TCL=flow/lemhi
 $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC) flow/extract.tcl flow/lemhi_dpd/eco_clock.tcl,$(TOP_ROUTED) SLVT_ALLOWED=1 $(TOP_ECO)))
 # Last, on the extracted ECO database, threshold swaps alone (flow/eco_vt.tcl),
 # which change no wire: the partition pins' trunks are trimmed at SS and FF
-# together (flow/lemhi_dpd/eco_clock_vt.tcl), then setup is repaired.
-$(eval $(call stage,top,eco_vt,eco.odb,eco_vt.tcl,$(TOP_SDC) flow/extract.tcl flow/lemhi_dpd/eco_clock_vt.tcl,$(TOP_ROUTED) SLVT_ALLOWED=1 ECO_SETUP_MARGIN=10 ECO_VT_CLOCK_TCL=flow/lemhi_dpd/eco_clock_vt.tcl))
+# together (flow/lemhi_dpd/eco_clock_vt.tcl), then setup and hold are
+# repaired. The setup margin is 20 ps because the partition's timing view
+# leaves out the wire behind each input pin: flat timing read a crossbar
+# select path into u_branch3 at -4.9 ps where the top's own timing had
+# about +11 ps (run 017).
+$(eval $(call stage,top,eco_vt,eco.odb,eco_vt.tcl,$(TOP_SDC) flow/extract.tcl flow/lemhi_dpd/eco_clock_vt.tcl,$(TOP_ROUTED) SLVT_ALLOWED=1 ECO_SETUP_MARGIN=20 ECO_VT_CLOCK_TCL=flow/lemhi_dpd/eco_clock_vt.tcl))
 $(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),eco_vt))
 TOP_VIEW_LIBS = MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib'
 $(eval $(call timing,top,cts,$(TOP_SDC),,$(TOP_VIEW_LIBS)))
