@@ -22,8 +22,11 @@ input. It started at 18:24; the layout of both levels was done at 21:03.
    * - partition signoff run
      - SIGNOFF PASS, 26 checks, record passes
      - 29 min
+   * - top signoff run
+     - stopped at 2,511 s with drc still running: 19 checks passed, parasitics, slack, clocks, lvs, routing and macros failed, ir open
+     - 42 min
    * - own checks on the top
-     - flat timing and clock plan stop on 135 nets without parasitics
+     - scan shift, SLVT share, four-state, latency and hand-off pass; flat timing and clock plan stop on 135 nets without parasitics, power ratio and utilization fail
      -
 
 Partition
@@ -86,6 +89,31 @@ and GDS of this run are therefore open on those nets, and flat timing and
 the clock plan stopped on them::
 
     flat_timing: FAIL func SS, 135 driven nets without parasitics (first g_lane\[3\].u_xbar\/_290_/Y)
+
+The top's signoff run was stopped at 2,511 s, with only drc still to
+finish, by a command meant for another run that matched its command line.
+Up to then it found the same open nets three times and the rest as
+follows::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 135 of 41543 loaded nets have no or partial parasitics (unrouted or open?)
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.003668 ns (at least 0), u_observe/u_capture_orx/word[4]$_SDFFE_PN0P_/QN to u_observe/u_obs_mem3/u_macro/waddr_in[4]
+    FAIL  clocks       17 of 22 items passed
+            fail port_skew/func/SS/clk_core: 0.057819 ns (at most 0.04444), g_lane[3].u_ingress/smp_tdata[7]$_DFFE_PP_/CLK at 0.4691, mean 0.4113; 33 of 135 port registers over
+            fail slew/func/TT: 69.521 ps (at most 60), u_observe/u_estimator/addr2[2]$_DFF_P_/CLK; 12 of 2181 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 135 of 41549 nets open
+    FAIL  routing      5 of 6 items passed
+            fail opens: 135 of 41547 signal nets open
+    FAIL  macros       19 of 20 items passed
+            fail pending/*: nothing fails under the pending row lemhi_dpd:macros: remove the row
+
+The partition LEF now agrees with the layout (the macros row had nothing
+left under it). The port skew comes from the branch3 region tap, whose
+registers the routed tree brought 60 ps after the other taps; the slew
+from one estimator leaf that the ECO's clock round split on its own
+extraction and that the repair round's reroute left at 74.9 ps at SS.
 
 The threshold stage now makes its swaps on the database itself, repairs
 hold by slower flavours as well, and fails if any net loses its wire. Run

@@ -28,16 +28,16 @@ lemhi_dpd,bench_fullload_from_ns,8097
 lemhi_dpd,bench_fullload_to_ns,15934
 lemhi_dpd,bench_uplink_from_ns,18231
 lemhi_dpd,bench_uplink_to_ns,22888
-lemhi_dpd,cell_area_um2,4315.48
+lemhi_dpd,cell_area_um2,4387.05
 lemhi_dpd,core_area_um2,85536.9
 lemhi_dpd,die_area_um2,88264.2
-lemhi_dpd,excepted_endpoints,1386
-lemhi_dpd,exceptions,16
-lemhi_dpd,hold_slack_ns,0.006879
+lemhi_dpd,excepted_endpoints,1388
+lemhi_dpd,exceptions,18
+lemhi_dpd,hold_slack_ns,0.003103
 lemhi_dpd,max_delays_ns,0.8888
 lemhi_dpd,period_ns,0.8888
-lemhi_dpd,power_mw,158.728
-lemhi_dpd,setup_slack_ns,0.01736
+lemhi_dpd,power_mw,159.049
+lemhi_dpd,setup_slack_ns,0.02002
 lemhi_dpd,synth_cells,29361
-lemhi_dpd,timed_endpoints,12495
-lemhi_dpd,wire_length_um,366652
+lemhi_dpd,timed_endpoints,12494
+lemhi_dpd,wire_length_um,369435

@@ -257,3 +257,63 @@ standard-cell area in um2.
      -
      -
      -
+   * - 015
+     - dad3f6f
+     - dpd_branch
+     - whole signoff: PASS
+     - +4.4
+     - 0
+     - +7.1
+     -
+     - pass
+     - 7,539
+   * - 015
+     - dad3f6f
+     - lemhi_dpd
+     - global route, after repair
+     - -4.9
+     -
+     - -12.7
+     - 0
+     -
+     -
+   * - 015
+     - dad3f6f
+     - lemhi_dpd
+     - routed, extracted, before the ECO
+     - -1.1
+     -
+     - -20.3
+     -
+     - 0
+     -
+   * - 015
+     - dad3f6f
+     - lemhi_dpd
+     - ECO and threshold swaps (135 nets left unrouted), whole signoff stopped before DRC: FAIL
+     - +10.9
+     -
+     - -3.7
+     -
+     -
+     -
+   * - 016
+     - 1b24fcb
+     - lemhi_dpd
+     - IR spread analysis and pin trim on run 013's databases (VDD 1.67%, pins 5.1 / 6.9 ps apart)
+     - +16.5
+     -
+     - +6.9
+     -
+     -
+     -
+   * - 017
+     - 4601afe
+     - lemhi_dpd
+     - run 015's ECO database through the mended threshold stage; whole signoff, recording run: OPEN (clocks slew, ir)
+     - +20.0
+     - 0
+     - +3.1
+     -
+     - pass
+     - 4,387
