@@ -4,8 +4,9 @@ set reports $build/reports
 
 # DETAILED ROUTE
 # The guides from global routing are in the database. No wire may rise above
-# the level's top layer.
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+# the level's top layer, and clocks keep the layers that global route gave
+# them.
+set_flow_routing_layers
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 5 \

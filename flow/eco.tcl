@@ -72,10 +72,7 @@ foreach round $rounds {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
-  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_flow_routing_layers
   global_route -start_incremental
   if {$round eq "clock"} {
     source $::env(ECO_CLOCK_TCL)

@@ -151,10 +151,7 @@ for {set round 1} {$round <= $slew_rounds && [llength $over] > 0} {incr round} {
   set shapes_before [slew_wire_shapes $block]
   set touched {}
 
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
-  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_flow_routing_layers
   global_route -start_incremental
 
   set by_net {}

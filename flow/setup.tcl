@@ -76,3 +76,29 @@ proc report_clock_arrivals {} {
   }
   return [join $lines "\n"]
 }
+
+# ROUTING LAYERS
+# Signals start on M2, since M1 carries the cell pins and rails. A clock-tree
+# stage that routes its trunks on layers of their own under a double-width
+# rule leaves those layers on the block as the property clock_layers. They
+# replace the level's clock layers in every stage that routes, global or
+# incremental, so that no reroute moves a trunk or a leaf onto other layers,
+# and they keep all their tracks for the trunks.
+proc set_flow_routing_layers {} {
+  set clock_layers $::env(CLOCK_LAYERS)
+  set trunk_layers {}
+  set property [odb::dbStringProperty_find [ord::get_db_block] clock_layers]
+  if {$property ne "NULL"} {
+    set clock_layers [$property getValue]
+    lassign [split $clock_layers -] low high
+    set tech [ord::get_db_tech]
+    for {set level [[$tech findLayer $low] getRoutingLevel]} {$level <= [[$tech findLayer $high] getRoutingLevel]} {incr level} {
+      lappend trunk_layers [[$tech findRoutingLayer $level] getName]
+    }
+  }
+  puts "Clock layers $clock_layers"
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $clock_layers
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer [expr {$layer in $trunk_layers ? 0.0 : $adjustment}]
+  }
+}

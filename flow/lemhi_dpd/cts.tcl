@@ -162,13 +162,17 @@ foreach gate $gates {
 }
 
 # TRUNK RULE
-# Every trunk from the gate cluster runs on M6 and M7 at twice the width and
-# the spacing. The router gives the clock layers to every clock net that
+# Every trunk from the gate cluster runs on M6 and M7 at twice the spacing
+# and five times the width (0.160 um). Twice the width is barred on these
+# layers: the kit's width table for M6 and M7 allows 0.032, 0.160, 0.288,
+# 0.416 and 0.544 um only, and its rules M6.W.3 and M7.W.3 forbid any even
+# multiple of the minimum width, so 0.160 um is the narrowest wide trunk
+# that the kit allows. The router gives the clock layers to every clock net that
 # drives no register, the trunks and the upper levels of the trees alike, so
 # those layers are the clock layers of the level from here on, and they keep
 # all their tracks. The global route stage reads them back from the block.
 create_ndr -name clock_trunk \
-  -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} \
+  -width {M1:M5 *1 M6:M7 *5 M8:Pad *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 odb::dbStringProperty_create $block clock_layers M6-M7
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M6-M7
@@ -324,7 +328,7 @@ proc point_along {points along} {
 
 # Trunks that leave from the gate cluster itself start from buffers spread
 # 3 um apart on its west, east and south sides, by the heading of each
-# trunk, so that their double-width nets do not all start in the same few
+# trunk, so that their wide nets do not all start in the same few
 # routing cells beside the gates.
 set launches {}
 proc launch_site {to_x to_y} {
@@ -657,7 +661,7 @@ set trunk_nets [lsort -unique $trunk_nets]
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
-puts "[llength $trunk_nets] trunk nets on the double-width rule"
+puts "[llength $trunk_nets] trunk nets on the wide trunk rule"
 
 # The trunk nets are kept from repair after the trees, and free while the
 # delay buffers go in.
@@ -695,7 +699,7 @@ keep_trunks 0
 # ROUTED ESTIMATES
 # The trunks and trees are balanced on the global route, because placement
 # estimates take every clock wire at one layer's resistance and width. Each
-# change is routed afresh: an incremental route left the double-width nets
+# change is routed afresh: an incremental route left the wide trunk nets
 # that had been touched with detours, which put the far partition pin 50 ps
 # later than a fresh route of the same cells (run 018).
 proc refresh {} {
