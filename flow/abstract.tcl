@@ -23,6 +23,133 @@ if {$stage eq "final"} {
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corner.lib
+
+# PARTITION CLOCK TREES
+# A clock port whose every sink is a partition's clock pin (each clk_dacN)
+# gets from write_timing_model only the top's wire to that pin: the model
+# stops at the macro pin and leaves out the partition's own tree, which its
+# view gives as min_clock_tree_path and max_clock_tree_path on that pin. The
+# chip's clock tree needs the whole insertion, so the partition's tree is
+# added to the port's arcs, edge by edge, from the partition's view at the
+# same corner. A port whose arcs already reach the partition's tree is left
+# as written. make handoff-compare checks each figure against the database.
+# The pattern of one clock tree path value: KIND is min or max, EDGE rise or
+# fall; the groups are the text before the value, the value, and the text
+# after it. write_timing_model gives cell_rise ahead of cell_fall; any other
+# layout matches nothing and stops the stage.
+proc clock_tree_pattern {kind edge} {
+  set head {timing_type : KIND_clock_tree_path;\s*}
+  if {$edge eq "fall"} {
+    append head {cell_rise\(scalar\) \{\s*values\("[-0-9.eE+]+"\);\s*\}\s*}
+  }
+  return [string map [list KIND $kind] "($head[string map [list EDGE $edge] {cell_EDGE\(scalar\) \{\s*values\(")([-0-9.eE+]+)("\))}]"]
+}
+
+# The body of a pin's group in a Liberty text, and its four clock tree path
+# values; empty if the pin or a value is missing.
+proc view_clock_tree_paths {text pin_name} {
+  set pattern [string map [list NAME $pin_name] {\n(\s*)pin\("?NAME"?\) \{\n}]
+  if {![regexp -indices $pattern $text match indent]} {
+    return {}
+  }
+  set start [expr {[lindex $match 1] + 1}]
+  set indent [string range $text {*}$indent]
+  set end [string first "\n$indent\}\n" $text $start]
+  if {$end < 0} {
+    return {}
+  }
+  set body [string range $text $start $end]
+  set values {}
+  foreach kind {min max} {
+    foreach edge {rise fall} {
+      if {![regexp [clock_tree_pattern $kind $edge] $body -> before value after]} {
+        return {}
+      }
+      dict set values ${kind}_$edge $value
+    }
+  }
+  return [list $start $end $values]
+}
+
+set partition_view {}
+foreach lib $::env(MACRO_LIBS) {
+  if {[string match *dpd_branch_CORNER.lib $lib]} {
+    set partition_view [string map [list CORNER $corner] $lib]
+  }
+}
+if {$stage eq "final" && $partition_view ne ""} {
+  set file [open $partition_view]
+  set partition_text [read $file]
+  close $file
+  set file [open $views/$::env(DESIGN)_$corner.lib]
+  set text [read $file]
+  close $file
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+      continue
+    }
+    set port [get_name [lindex $sources 0]]
+    # The port's sinks, through buffers and inverters; the walk stops at
+    # the first sink that is not a partition pin.
+    set pin_names {}
+    set other 0
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "abstract: clock port $port has no net"
+    }
+    set nets [get_nets [[$bterm getNet] getName]]
+    while {[llength $nets] > 0 && $other == 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set outputs [get_pins -of_objects $cell -filter "direction==output"]
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[get_property $cell ref_name] eq "dpd_branch"} {
+          lappend pin_names [get_property $pin lib_pin_name]
+        } elseif {[llength $inputs] == 1 && [llength $outputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+          lappend nets [get_nets -of_objects $outputs]
+        } else {
+          incr other
+        }
+      }
+    }
+    set pin_names [lsort -unique $pin_names]
+    if {$other > 0 || [llength $pin_names] != 1} {
+      continue
+    }
+    set tree [view_clock_tree_paths $partition_text [lindex $pin_names 0]]
+    set arcs [view_clock_tree_paths $text $port]
+    if {$tree eq {} || $arcs eq {}} {
+      error "abstract: no clock tree paths for $port or the partition's [lindex $pin_names 0]"
+    }
+    lassign $arcs start end values
+    set tree_values [lindex $tree 2]
+    if {[dict get $values max_rise] >= [dict get $tree_values min_rise]} {
+      puts "abstract: $port already carries the partition's tree"
+      continue
+    }
+    set body [string range $text $start $end]
+    foreach kind {min max} {
+      foreach edge {rise fall} {
+        set key ${kind}_$edge
+        set sum [format %.5f [expr {[dict get $values $key] + [dict get $tree_values $key]}]]
+        if {[regsub [clock_tree_pattern $kind $edge] $body "\\1$sum\\3" body] != 1} {
+          error "abstract: $port ${kind}_clock_tree_path $edge not replaced"
+        }
+        puts "abstract: $port $key [dict get $values $key] + partition [dict get $tree_values $key] = $sum"
+      }
+    }
+    set text "[string range $text 0 [expr {$start - 1}]]$body[string range $text [expr {$end + 1}] end]"
+  }
+  set file [open $views/$::env(DESIGN)_$corner.lib w]
+  puts -nonewline $file $text
+  close $file
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 
