@@ -750,11 +750,13 @@ The windows are derived as follows.
   to 467 ps (run 017). The trunk to the far partition took four buffer stages
   after its gate (about 170 ps over 196 um), and the top's trees were balanced
   to the partitions' flops (run 014). The trunk from the gate cluster to each
-  pin is therefore planned on M6 and M7 at double spacing and a wide rule
-  with two or three large stages. Double width is barred on those layers:
-  the kit's width table allows 0.032, 0.160, 0.288, 0.416 and 0.544 um, and
-  its width rules forbid any even multiple of the minimum, so the trunk rule
-  takes 0.160 um, the narrowest wide width allowed, and every top region whose leaves lie more than
+  pin is therefore planned on M6 and M7 at double spacing with two or three
+  large stages. Double width is barred on those layers: the kit's width
+  table allows 0.032, 0.160, 0.288, 0.416 and 0.544 um, and its width rules
+  forbid any even multiple of the minimum. The next width allowed, 0.160 um,
+  takes four tracks a trunk against two and congested global route over the
+  partitions' middle third, where the grid takes half of M6, so the trunks
+  keep the minimum width, and every top region whose leaves lie more than
   about 100 um from the cluster (estimator, capture and the loader, whose
   lower table SRAM is about 330 um of route away) gets the same kind of trunk
   to a tap at the centre of its leaves (DR-27). The top's trees are balanced

@@ -163,16 +163,22 @@ foreach gate $gates {
 
 # TRUNK RULE
 # Every trunk from the gate cluster runs on M6 and M7 at twice the spacing
-# and five times the width (0.160 um). Twice the width is barred on these
-# layers: the kit's width table for M6 and M7 allows 0.032, 0.160, 0.288,
-# 0.416 and 0.544 um only, and its rules M6.W.3 and M7.W.3 forbid any even
-# multiple of the minimum width, so 0.160 um is the narrowest wide trunk
-# that the kit allows. The router gives the clock layers to every clock net that
-# drives no register, the trunks and the upper levels of the trees alike, so
-# those layers are the clock layers of the level from here on, and they keep
-# all their tracks. The global route stage reads them back from the block.
+# and the minimum width. Twice the width is barred on these layers: the
+# kit's width table for M6 and M7 allows 0.032, 0.160, 0.288, 0.416 and
+# 0.544 um only, and its rules M6.W.3 and M7.W.3 forbid any even multiple of
+# the minimum width. The next width allowed, 0.160 um, takes four tracks a
+# trunk against two, and global route then gave up the rule on the far
+# partition's launch to relieve congestion (GRT-0273 on
+# clk_branch0_west_launch_net) and needed all its congestion passes at every
+# refresh. The minimum width keeps the track use of the trials of run 018,
+# whose estimates took every clock wire at the layer's own resistance, that
+# is at the minimum width. The router gives the clock layers to every clock
+# net that drives no register, the trunks and the upper levels of the trees
+# alike, so those layers are the clock layers of the level from here on, and
+# they keep all their tracks. The global route stage reads them back from
+# the block.
 create_ndr -name clock_trunk \
-  -width {M1:M5 *1 M6:M7 *5 M8:Pad *1} \
+  -width {M1:M5 *1 M6:M7 *1 M8:Pad *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 odb::dbStringProperty_create $block clock_layers M6-M7
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M6-M7
