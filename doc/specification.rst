@@ -754,9 +754,9 @@ The windows are derived as follows.
   large stages. Double width is barred on those layers: the kit's width
   table allows 0.032, 0.160, 0.288, 0.416 and 0.544 um, and its width rules
   forbid any even multiple of the minimum. The next width allowed, 0.160 um,
-  takes four tracks a trunk against two and congested global route over the
-  partitions' middle third, where the grid takes half of M6, so the trunks
-  keep the minimum width, and every top region whose leaves lie more than
+  takes four tracks a trunk against two, and global route gave up the rule
+  on the far partition's trunk to relieve congestion, so the trunks keep the
+  minimum width, and every top region whose leaves lie more than
   about 100 um from the cluster (estimator, capture and the loader, whose
   lower table SRAM is about 330 um of route away) gets the same kind of trunk
   to a tap at the centre of its leaves (DR-27). The top's trees are balanced
