@@ -29,7 +29,11 @@ stamp = $(foreach file,$(1),$(if $(filter build/% /%,$(file)),$(file),$(call sta
 # port driver.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R
 OPERATIONS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs one job at a time: its rule for 1_2_yosys.v and 1_2_yosys.sdc
+# names two targets without grouping them, so under make -j both start
+# yosys and their copies of the SDC collide ('cp: cannot create regular
+# file ... File exists').
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   CORNER=WC ADDER_MAP_FILE= SYNTH_ARGS=-noabc ABC_AREA=1 NUM_CORES=$(NUM_CORES) \
   SYNTH_OPERATIONS_ARGS='$(OPERATIONS)' DONT_USE_CELLS='$(DONT_USE)'
 

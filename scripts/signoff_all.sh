@@ -46,9 +46,16 @@ own_checks() {
 
 # LAYOUT
 step branch_layout_top_place make -j 2 branch-final branch-views top-place
-step top_layout make top-final &
-step signoff_branch signoff run signoff/dpd_branch.toml -j 4 --out build/signoff/dpd_branch &
-wait
+if [ "$(cat "$status_dir/branch_layout_top_place")" = pass ]; then
+  step top_layout make top-final &
+  step signoff_branch signoff run signoff/dpd_branch.toml -j 4 --out build/signoff/dpd_branch &
+  wait
+else
+  # The top's make builds what is left of the partition first, so the
+  # partition's signoff run waits for it rather than read a partial build.
+  step top_layout make top-final
+  step signoff_branch signoff run signoff/dpd_branch.toml -j 4 --out build/signoff/dpd_branch
+fi
 
 # SIGN-OFF AND OWN CHECKS
 step signoff_top signoff run signoff/lemhi_dpd.toml -j 4 --out build/signoff/lemhi_dpd &
