@@ -137,8 +137,11 @@ dict for {net_name sinks} $leaf_nets {
       dict set touched [$output getName] 1
       incr split_count
     }
-    $buffer setLocation [eco_dbu $cx] [eco_dbu $cy]
+    # The top's tree stage leaves its clock buffers FIRM, and a FIRM cell
+    # cannot be moved (ODB-0359 stopped run 023's ECO here), so the driver
+    # is made movable before it goes to its group's centre.
     $buffer setPlacementStatus PLACED
+    $buffer setLocation [eco_dbu $cx] [eco_dbu $cy]
   }
   incr moved_count
   dict set touched $net_name 1
