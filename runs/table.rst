@@ -367,3 +367,23 @@ standard-cell area in um2.
      -
      -
      -
+   * - 023
+     - 67a9a3b
+     - dpd_branch
+     - clean-clone make signoff: signoff extracted (DRC and LVS in error, no GDS streamed)
+     - +3.3
+     -
+     - +7.6
+     -
+     -
+     -
+   * - 023
+     - 67a9a3b
+     - lemhi_dpd
+     - global route (pins 184.8 to 214.4 ps, top flops 290.3 to 355.6 ps)
+     - -55.6
+     - -2,230.9
+     - -0.9
+     - 0
+     - 0 (detailed route)
+     -

@@ -26,36 +26,37 @@ to the converter is the same in every downlink run until a realignment
 (the testbench's spread between downlink runs is 0.00 converter cycles in
 all twelve runs, against 0.98 and 1.97 before), with a realignment flag, a
 read offset and a neighbour lag-search pass to restore the alignment after a
-reset. Run 020 is the first layout of both levels from that RTL. Its
-partition routes clean and meets timing (setup +5.7 ps at SS, hold +7.7 ps at
-FF), but its whole signoff run gives SIGNOFF FAIL on four checks: a shift-mode
-path and a crossing entry, both mended in the constraints and shown passing
-on the same layout; a recoded FIFO state, mended in the RTL and checked at
-synthesis; and the record, which must be written again after the change.
-Run 020's top, laid out with the first pass's clock trunk, routed with no
-violation but missed setup by 152 ps at global route and 135 ps on the
-extraction, on the estimator, whose clock tree spreads over 100 ps, and was
-stopped in its ECO. The last signed-off
-partition is that of run 015 (commit dad3f6f, before the FIFO change), and
-the last whole top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, also
-before it). The top's new clock trunk (run 018) is now the flow's clock-tree stage,
-judged at global route only, and the
-clock slew step, the IR grid and the hand-off comparison have been tried on
-run 017's databases (runs 019 and 021).
+reset.
+
+The latest whole run is run 023, `make signoff` from a clean clone of
+67a9a3b. Its partition meets timing on signoff's extraction (setup +3.3 ps at
+SS, hold +7.6 ps at FF) and passes 24 checks, slack, crossings, equivalence,
+routing and IR among them; DRC and LVS ended in error only because the
+run's first step failed in synthesis (a race under `make -j 2`, mended in
+fba0cc7) and the partition's GDS was never streamed. Its top routed with no
+violation, but missed setup by 55.6 ps at global route inside the estimator,
+whose clock taps came out 30 ps apart against one goal, and its far
+partition pin came out at 214.4 ps against 180 to 190 ps; its ECO then
+stopped on a FIRM clock buffer (mended in 13b7702). So no top of the
+current RTL has a whole signoff run yet. The last signed-off partition is
+that of run 015 (commit dad3f6f, before the FIFO change), and the last whole
+top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, also before it).
+The clock slew step, the IR grid and the hand-off comparison have been tried
+on run 017's databases (runs 019 and 021).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (signoff, extracted) | 0 ps | setup +5.7 ps (func), +38.0 ps (shift, with the mended constraints), hold +7.7 ps | 020, f3a2188 constraints on the layout of ce6b2ca |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (shift) and crossings fail and pass with the mended constraints on the same layout; rtl fails on the recoded FIFO state (mended in a79381f, not yet laid out); record to be written again after the RTL change. Last SIGNOFF PASS: run 015, dad3f6f, before the FIFO change | 020, ce6b2ca |
+| routed partition, setup at SS and hold at FF (signoff, extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps; run 020: +5.7 ps, +38.0 ps in shift, hold +7.7 ps | 023, 67a9a3b; 020 |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; DRC and LVS in error (the run streamed no GDS), record not written; a run with the GDS and `--record` was started on the same database. Last SIGNOFF PASS: run 015, dad3f6f, before the FIFO change | 023, 67a9a3b |
 | routed top, setup at SS and hold at FF (extracted) | 0 ps | setup +20.0 ps, hold +3.1 ps, both modes, before the FIFO change; run 020's top: -135.1 ps and -15.0 ps on its first extraction (estimator clock spread), stopped | 017, 4601afe; 020 |
 | routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF OPEN on run 017 (before the FIFO change): 26 checks pass, clock slew and ir open; both mended since on run 017's databases (runs 019 and 021) | 017, 4601afe |
-| `make signoff` from a clean checkout | every step passes | run 020 stopped twice and took commits in mid-run (see its record); run 015 (dad3f6f): 8 steps pass, 6 fail | 020; 015 |
+| `make signoff` from a clean checkout | every step passes | run 023 (67a9a3b): stopped by a synthesis race and by the top ECO on a FIRM clock buffer, both mended since; partition signoff 24 checks pass, DRC and LVS in error without GDS; top setup -55.6 ps at global route | 023, 67a9a3b |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 249.1 to 255.3 ps at SS (6.3 ps apart), 152.0 to 161.4 ps at FF (9.4 ps apart) | `make clock-plan` on run 017, 4601afe |
-| top `clk_core` flops | 285 to 350 ps (limit 350) | 377.3 to 467.4 ps at SS (missed: the trunk to the far partition takes 170 ps after its gate, run 014) | `make clock-plan` on run 017, 4601afe |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 184.8 to 214.4 ps at SS (29.6 ps apart), clock-tree stage on global route; routed run 017: 249.1 to 255.3 ps | 023, 67a9a3b; 017, 4601afe |
+| top `clk_core` flops | 285 to 350 ps (limit 350) | 290.3 to 355.6 ps at SS (65.3 ps apart) at global route, the estimator taps late by their trunks; routed run 017: 377.3 to 467.4 ps | 023, 67a9a3b; 017, 4601afe |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 162.2 to 183.6 ps, 21.5 ps (SS, in the top) | `make clock-plan` on run 017, 4601afe |
 | `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 90.1 ps (missed; 81.7 ps at FF), 60.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
 | `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 165.8 ps, 5.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
