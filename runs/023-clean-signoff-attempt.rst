@@ -28,6 +28,11 @@ What stopped it
   13b7702 at 16:38 UTC (it changes only the synthesis call, the signoff
   script and the top's ECO clock step; no stage before the top's ECO reads
   them) and the top's ECO started again from run 023's routed database.
+  Its clock round regrouped 10 leaves (up to 194 ps of slew on an
+  ``clk_orx`` leaf before it); its repair round found setup -56.6 ps and
+  hold -24.1 ps on the extraction, changed 1,563 cells, and its detailed
+  route stopped on DRT-1231 (``u_conj_mult/sum_re_high[15]`` scan input
+  without an access point) at 17:21 UTC. That stop is open.
 
 Partition
 ---------
@@ -60,8 +65,12 @@ as built, at 67a9a3b) gives SIGNOFF FAIL: 24 checks pass, slack (36 of 36),
 corners, electrical, crossings (8 of 8), equivalence, routing, grid, IR and
 power among them; DRC and LVS end in error because the partition's GDS was
 never streamed (the top's make stopped before it needed it), and the record
-is not written. The GDS was streamed at 16:38 and a second signoff run with
-``--record`` started on the same database.
+is not written. The GDS was then streamed from the same final database
+(16:38 UTC, in the clone at 13b7702, whose changes no partition stage reads),
+and a second run, ``signoff run signoff/dpd_branch.toml --record``, gave
+**SIGNOFF PASS dpd_branch: 26 passed** (DRC 3 of 3, LVS 7 of 7, slack 36 of
+36), and wrote its 24 figures to runs/signoff.csv. It is the first signed-off
+partition of the time-indexed FIFO RTL.
 
 Top
 ---

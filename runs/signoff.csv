@@ -1,25 +1,28 @@
 name,figure,value
-dpd_branch,bench_branch_latency_spread_cycles,0.98
+dpd_branch,bench_branch_latency_spread_cycles,0
 dpd_branch,bench_dac_underruns,0
 dpd_branch,bench_dropped_samples,0
 dpd_branch,bench_estimator_cycles_per_sample,9
-dpd_branch,bench_fullload_from_ns,8097
-dpd_branch,bench_fullload_to_ns,15934
-dpd_branch,bench_uplink_from_ns,18231
-dpd_branch,bench_uplink_to_ns,22888
-dpd_branch,cell_area_um2,7527.67
-dpd_branch,core_area_um2,11718.5
-dpd_branch,die_area_um2,12214.1
-dpd_branch,excepted_endpoints,310
-dpd_branch,exceptions,16
-dpd_branch,hold_slack_ns,0.00893
-dpd_branch,max_delays_ns,0.8888
+dpd_branch,bench_fifo_read_after_write_min_cycles,6.91
+dpd_branch,bench_fifo_read_before_write_min_cycles,7.71
+dpd_branch,bench_fifo_run_end_read_after_write_min_cycles,6.14
+dpd_branch,bench_fullload_from_ns,13943
+dpd_branch,bench_fullload_to_ns,24943
+dpd_branch,bench_uplink_from_ns,24945
+dpd_branch,bench_uplink_to_ns,35943
+dpd_branch,cell_area_um2,7351.05
+dpd_branch,core_area_um2,11761.2
+dpd_branch,die_area_um2,12257.9
+dpd_branch,excepted_endpoints,338
+dpd_branch,exceptions,18
+dpd_branch,hold_slack_ns,0.007645
+dpd_branch,max_delays_ns,1.2888
 dpd_branch,period_ns,0.8888
-dpd_branch,power_mw,24.7375
-dpd_branch,setup_slack_ns,0.003177
-dpd_branch,synth_cells,57362
-dpd_branch,timed_endpoints,15346
-dpd_branch,wire_length_um,241617
+dpd_branch,power_mw,22.0126
+dpd_branch,setup_slack_ns,0.003299
+dpd_branch,synth_cells,56630
+dpd_branch,timed_endpoints,15589
+dpd_branch,wire_length_um,226998
 lemhi_dpd,bench_branch_latency_spread_cycles,0.98
 lemhi_dpd,bench_dac_underruns,0
 lemhi_dpd,bench_dropped_samples,0

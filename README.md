@@ -29,17 +29,17 @@ read offset and a neighbour lag-search pass to restore the alignment after a
 reset.
 
 The latest whole run is run 023, `make signoff` from a clean clone of
-67a9a3b. Its partition meets timing on signoff's extraction (setup +3.3 ps at
-SS, hold +7.6 ps at FF) and passes 24 checks, slack, crossings, equivalence,
-routing and IR among them; DRC and LVS ended in error only because the
-run's first step failed in synthesis (a race under `make -j 2`, mended in
-fba0cc7) and the partition's GDS was never streamed. Its top routed with no
+67a9a3b. Its partition is signed off: SIGNOFF PASS with 26 checks (setup
++3.3 ps at SS, hold +7.6 ps at FF), once its GDS was streamed, which the
+run's own pass missed after a synthesis race under `make -j 2` (mended in
+fba0cc7). Its top routed with no
 violation, but missed setup by 55.6 ps at global route inside the estimator,
 whose clock taps came out 30 ps apart against one goal, and its far
 partition pin came out at 214.4 ps against 180 to 190 ps; its ECO then
-stopped on a FIRM clock buffer (mended in 13b7702). So no top of the
-current RTL has a whole signoff run yet. The last signed-off partition is
-that of run 015 (commit dad3f6f, before the FIFO change), and the last whole
+stopped on a FIRM clock buffer (mended in 13b7702), and when restarted its
+repair round's detailed route stopped on a scan pin without an access point
+(DRT-1231). So no top of the current RTL has a whole signoff run yet. The
+last whole
 top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, also before it).
 The clock slew step, the IR grid and the hand-off comparison have been tried
 on run 017's databases (runs 019 and 021).
@@ -49,7 +49,7 @@ on run 017's databases (runs 019 and 021).
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | routed partition, setup at SS and hold at FF (signoff, extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps; run 020: +5.7 ps, +38.0 ps in shift, hold +7.7 ps | 023, 67a9a3b; 020 |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; DRC and LVS in error (the run streamed no GDS), record not written; a run with the GDS and `--record` was started on the same database. Last SIGNOFF PASS: run 015, dad3f6f, before the FIFO change | 023, 67a9a3b |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks (DRC, LVS, slack, crossings, equivalence, IR and the record among them), on run 023's partition with its GDS streamed after the run's first signoff pass ended in error without it | 023, 67a9a3b (GDS streamed at 13b7702) |
 | routed top, setup at SS and hold at FF (extracted) | 0 ps | setup +20.0 ps, hold +3.1 ps, both modes, before the FIFO change; run 020's top: -135.1 ps and -15.0 ps on its first extraction (estimator clock spread), stopped | 017, 4601afe; 020 |
 | routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF OPEN on run 017 (before the FIFO change): 26 checks pass, clock slew and ir open; both mended since on run 017's databases (runs 019 and 021) | 017, 4601afe |
 | `make signoff` from a clean checkout | every step passes | run 023 (67a9a3b): stopped by a synthesis race and by the top ECO on a FIRM clock buffer, both mended since; partition signoff 24 checks pass, DRC and LVS in error without GDS; top setup -55.6 ps at global route | 023, 67a9a3b |
