@@ -39,8 +39,8 @@ partition pin came out at 214.4 ps against 180 to 190 ps; its ECO then
 stopped on a FIRM clock buffer (mended in 13b7702), and when restarted its
 repair round's detailed route stopped on a scan pin without an access point
 (DRT-1231). So no top of the current RTL has a whole signoff run yet. The
-last whole
-top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, also before it).
+last whole top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, before
+the FIFO change).
 The clock slew step, the IR grid and the hand-off comparison have been tried
 on run 017's databases (runs 019 and 021).
 
