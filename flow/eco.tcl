@@ -54,6 +54,53 @@ proc destroy_signal_wires {nets} {
   puts "ECO: $count nets rerouted"
 }
 
+# The detailed route of an ECO can stop on DRT-1231, a pin without an access
+# point, on a net whose wires were kept: the top's repair round of run 023
+# stopped so on the scan input of an estimator register that it had not
+# touched, beside cells that it had moved. The router names each such pin in
+# its log, which is kept for the round; the wires of every net on those
+# pins' cells are destroyed as well, and the route runs again, at most
+# twice. The error message itself holds only the code. Any other error, or
+# a stop that names no pin, ends the stage.
+proc eco_detailed_route {round_index} {
+  global block reports
+  for {set attempt 1} {1} {incr attempt} {
+    set log $reports/eco${round_index}_route$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/eco${round_index}_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) has no access point} $text] {set pin}]]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+      error "ECO: detailed route stopped ($message)"
+    }
+    set nets {}
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no cell for the pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set nets [$iterm getNet] 1
+        }
+      }
+    }
+    puts "ECO: [llength $pins] pins without access point, their cells' nets routed again: [join $pins {, }]"
+    destroy_signal_wires [dict keys $nets]
+  }
+}
+
 set round_index 0
 foreach round $rounds {
   incr round_index
@@ -125,10 +172,7 @@ foreach round $rounds {
     global_route -end_incremental -congestion_report_file $reports/congestion_eco$round_index.rpt
   }
 
-  detailed_route \
-    -output_drc $reports/eco${round_index}_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  eco_detailed_route $round_index
   if {[check_antennas -report_file $reports/eco${round_index}_antennas.rpt] > 0} {
     error "ECO: antenna violations"
   }
