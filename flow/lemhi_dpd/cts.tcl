@@ -467,6 +467,7 @@ foreach iterm [$root_net getITerms] {
 }
 set tap [insert_clock_buffer $root_net $loads BUFx12_ASAP7_75t_L clk_core_tap [expr {$root_x + 4.0}] $cluster_y]
 dict set taps clk_core $tap
+set tap_region [dict create clk_core clk_core]
 
 # Groups of loads by k-means on their locations, from k equal slices in x,
 # with k raised until every group fits the radius.
@@ -560,6 +561,7 @@ foreach gate $gates {
     }
     puts [format "Tap %-10s %4d leaves, at %.1f %.1f um, farthest leaf %.0f um from the gate" $name [llength $members] $tap_x $tap_y $far]
     dict set taps $name $tap
+    dict set tap_region $name $region
   }
 }
 
@@ -596,6 +598,13 @@ proc gate_of {gates region} {
 # The partitions east and west of the cluster take their clk_core from the
 # channel launches, with a small buffer beside each pin. The one under the
 # cluster has a short trunk of its own, with the same number of stages.
+# A partition whose pin lies more than far_ride from its channel launch
+# takes its launch on the far rule below, 0.160 um wide on M6 and M7: at the
+# minimum width the far partition's pin hung on about 130 um of M6 and came
+# 24 ps after the others (run 023). Only these launches are wide, so the
+# tracks over the band stay as they are.
+set far_ride 100.0
+set far_nets {}
 dict for {region pin} $partition_pins {
   set gate [gate_of $gates $region]
   lassign [location $gate] gate_x gate_y
@@ -604,6 +613,13 @@ dict for {region pin} $partition_pins {
   set side [side_of $pin_x]
   if {$side ne ""} {
     ride $pin [list $pin_x $lane_y] $gate $side clk_$region 1
+    set launch [channel_launch $gate $side]
+    lassign [location $launch] launch_x launch_y
+    set length [expr {abs($pin_x - $launch_x) + abs($lane_y - $launch_y)}]
+    if {$length > $far_ride} {
+      lappend far_nets [[$launch findITerm Y] getNet]
+      puts [format "Partition %s rides %.0f um from its launch on the far rule" $region $length]
+    }
   } else {
     build_trunk $pin [list [list [expr {$gate_x + 3.0}] $gate_y] [list [expr {$gate_x + 3.0}] $lane_y] [list $pin_x $lane_y]] clk_$region 1
   }
@@ -668,6 +684,13 @@ foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
 puts "[llength $trunk_nets] trunk nets on the wide trunk rule"
+create_ndr -name clock_far \
+  -width {M1:M5 *1 M6:M7 *5 M8:Pad *1} \
+  -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
+foreach net [lsort -unique $far_nets] {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_far]
+}
+puts "[llength [lsort -unique $far_nets]] launch nets on the far rule"
 
 # The trunk nets are kept from repair after the trees, and free while the
 # delay buffers go in.
@@ -1029,22 +1052,50 @@ dict for {region means} $spread {
 }
 
 # TOP WINDOW
-# Every top clk_core tap and SRAM pin is brought to 320 ps, the middle of the
-# specification's 285 to 350 ps, never to the partitions' flops. The
-# partitions' flops land about 30 ps later, at the pins plus the partition's
-# own tree, which stays inside the 90 ps across the block.
+# The top's clk_core taps and SRAM pins are balanced to the top window, never
+# to the partitions' flops. Each region's taps go to the latest of them, at
+# least 320 ps, the middle of the specification's 285 to 350 ps, and at most
+# top_ceiling, since delay buffers can only make a tap later: with one goal
+# of 320 ps for all, the estimator's farthest taps stayed at 338 and 348 ps
+# by their trunks alone while its others came to 320, and setup missed by
+# 55.6 ps between them (run 023). The partitions' flops land about 30 ps
+# after the top's, at the pins plus the partition's own tree, which stays
+# inside the 90 ps across the block.
 set top_goal 320.0
+set top_ceiling 340.0
+set region_goals {}
+dict for {name tap} $taps {
+  if {$name eq "axi"} {
+    continue
+  }
+  set region [dict get $tap_region $name]
+  set natural [sinks_mean [tap_sinks $tap]]
+  puts [format "Tap %-10s before the window %6.1f ps" $name $natural]
+  if {![dict exists $region_goals $region] || $natural > [dict get $region_goals $region]} {
+    dict set region_goals $region $natural
+  }
+}
+dict for {region latest} $region_goals {
+  dict set region_goals $region [expr {min(max($top_goal, $latest), $top_ceiling)}]
+  puts [format "Region %-10s goal %6.1f ps" $region [dict get $region_goals $region]]
+}
 set heads {}
-dict for {region tap} $taps {
-  if {$region ne "axi"} {
-    dict set heads $region [list [$tap findITerm A] [tap_sinks $tap] $top_goal $tap]
+dict for {name tap} $taps {
+  if {$name ne "axi"} {
+    dict set heads $name [list [$tap findITerm A] [tap_sinks $tap] [dict get $region_goals [dict get $tap_region $name]] $tap]
   }
 }
 set orx_sinks [tap_sinks $orx_tap]
 set orx_mean [sinks_mean $orx_sinks]
 dict for {label entry} $sram_heads {
   lassign $entry head iterm clock
-  set goal [expr {$clock eq "clk_orx" ? $orx_mean : $top_goal}]
+  if {$clock eq "clk_orx"} {
+    set goal $orx_mean
+  } elseif {[dict exists $region_goals $clock]} {
+    set goal [dict get $region_goals $clock]
+  } else {
+    set goal $top_goal
+  }
   foreach source [[$iterm getNet] getITerms] {
     if {[$source isOutputSignal]} {
       set head [[$source getInst] findITerm A]
@@ -1053,6 +1104,44 @@ dict for {label entry} $sram_heads {
   dict set heads $label [list $head [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] $goal ""]
 }
 set heads [balance $heads]
+
+# Each refresh routes the clock afresh, and a region's latest tap moves with
+# it: in a trial on the placed partition's views the estimator's latest tap,
+# whose goal was its own 330 ps, came out at 350 ps with no delay buffer of
+# its own, once the others had theirs. So the goals are taken again from
+# the taps as they now stand, within the same bounds, and a region whose
+# goal rose by more than 5 ps is balanced once more.
+set raised {}
+dict for {name tap} $taps {
+  if {$name eq "axi"} {
+    continue
+  }
+  set region [dict get $tap_region $name]
+  set now [expr {min([sinks_mean [tap_sinks $tap]], $top_ceiling)}]
+  if {$now > [dict get $region_goals $region] + 5.0} {
+    dict set region_goals $region $now
+    dict set raised $region 1
+  }
+}
+if {[dict size $raised]} {
+  dict for {name head} $heads {
+    lassign $head pin sinks target anchor
+    if {[dict exists $tap_region $name] && [dict exists $raised [dict get $tap_region $name]]} {
+      dict set heads $name [list $pin $sinks [dict get $region_goals [dict get $tap_region $name]] $anchor]
+    }
+  }
+  dict for {label entry} $sram_heads {
+    lassign $entry head iterm clock
+    if {[dict exists $raised $clock] && [dict exists $heads $label]} {
+      lassign [dict get $heads $label] pin sinks target anchor
+      dict set heads $label [list $pin $sinks [dict get $region_goals $clock] $anchor]
+    }
+  }
+  dict for {region flag} $raised {
+    puts [format "Region %-10s goal raised to %6.1f ps" $region [dict get $region_goals $region]]
+  }
+  set heads [balance $heads]
+}
 
 # CLK_AXI
 # The clk_axi flops exchange data with the register file on the ungated
