@@ -759,14 +759,14 @@ The windows are derived as follows.
   minimum width, and every top region whose leaves lie more than
   about 100 um from the cluster (estimator, capture and the loader, whose
   lower table SRAM is about 330 um of route away) gets the same kind of trunk
-  to a tap at the centre of its leaves (DR-27). Only the launch of a
-  partition whose pin lies more than 100 um from its channel launch (the far
-  partition, about 130 um of M6) takes the 0.160 um width, where M6 over the
-  partitions is nearly empty; at the minimum width that pin came 24 ps after
-  the others (run 023). The top's trees are balanced
+  to a tap at the centre of its leaves (DR-27). Only a channel launch with a
+  load more than 100 um away (the far partition's, about 130 um of M6, and
+  the estimator's, which four taps share) takes the 0.160 um width, where M6
+  over the partitions is nearly empty; at the minimum width the far pin came
+  24 ps after the others (run 023). The top's trees are balanced
   to the top window, never to the partitions' flops: each region's taps go to
   the latest of them, at least 320 ps and at most 340 ps, since delay can only
-  be added, and once more after the trees are routed afresh. With one goal of
+  be added. With one goal of
   320 ps for every tap, the estimator's farthest taps stayed at 338 and 348 ps
   while its others came to 320 ps, and setup missed by 55.6 ps between them
   (run 023). Trunk ideas are judged

@@ -518,6 +518,25 @@ proc leaf_groups {loads radius} {
   return [lmap group $members centre $centres {list [lmap index $group {lindex $loads $index}] {*}$centre}]
 }
 
+# A channel launch with a load more than far_ride away takes the far rule
+# below, 0.160 um wide on M6 and M7: at the minimum width the far
+# partition's pin hung on about 130 um of M6 and came 24 ps after the others
+# (run 023), and the estimator's launch, which four taps share, left its two
+# farthest taps 20 to 30 ps after its others and moved them later with every
+# change on the net. Only these launches are wide, so the tracks over the
+# band stay as they are.
+set far_ride 100.0
+set far_nets {}
+proc far_check {gate side x y what} {
+  set launch [channel_launch $gate $side]
+  lassign [location $launch] launch_x launch_y
+  set length [expr {abs($x - $launch_x) + abs($y - $launch_y)}]
+  if {$length > $::far_ride} {
+    lappend ::far_nets [[$launch findITerm Y] getNet]
+    puts [format "%s rides %.0f um from its launch on the far rule" $what $length]
+  }
+}
+
 set lane_y [expr {$band_bottom + 1.0}]
 set partition_pins {}
 set region_ends {}
@@ -549,6 +568,7 @@ foreach gate $gates {
       set side [side_of $tap_x]
       if {$side ne ""} {
         ride [$tap findITerm A] {} $gate $side clk_${name}_tap 0
+        far_check $gate $side $tap_x $tap_y "Tap $name"
       } else {
         set points [list [list [expr {$gate_x + 3.0}] $gate_y] [list [expr {$gate_x + 3.0}] $tap_y] [list $tap_x $tap_y]]
         build_trunk [$tap findITerm A] $points clk_${name}_tap 0
@@ -598,13 +618,6 @@ proc gate_of {gates region} {
 # The partitions east and west of the cluster take their clk_core from the
 # channel launches, with a small buffer beside each pin. The one under the
 # cluster has a short trunk of its own, with the same number of stages.
-# A partition whose pin lies more than far_ride from its channel launch
-# takes its launch on the far rule below, 0.160 um wide on M6 and M7: at the
-# minimum width the far partition's pin hung on about 130 um of M6 and came
-# 24 ps after the others (run 023). Only these launches are wide, so the
-# tracks over the band stay as they are.
-set far_ride 100.0
-set far_nets {}
 dict for {region pin} $partition_pins {
   set gate [gate_of $gates $region]
   lassign [location $gate] gate_x gate_y
@@ -613,13 +626,7 @@ dict for {region pin} $partition_pins {
   set side [side_of $pin_x]
   if {$side ne ""} {
     ride $pin [list $pin_x $lane_y] $gate $side clk_$region 1
-    set launch [channel_launch $gate $side]
-    lassign [location $launch] launch_x launch_y
-    set length [expr {abs($pin_x - $launch_x) + abs($lane_y - $launch_y)}]
-    if {$length > $far_ride} {
-      lappend far_nets [[$launch findITerm Y] getNet]
-      puts [format "Partition %s rides %.0f um from its launch on the far rule" $region $length]
-    }
+    far_check $gate $side $pin_x $lane_y "Partition $region"
   } else {
     build_trunk $pin [list [list [expr {$gate_x + 3.0}] $gate_y] [list [expr {$gate_x + 3.0}] $lane_y] [list $pin_x $lane_y]] clk_$region 1
   }
@@ -1058,7 +1065,11 @@ dict for {region means} $spread {
 # top_ceiling, since delay buffers can only make a tap later: with one goal
 # of 320 ps for all, the estimator's farthest taps stayed at 338 and 348 ps
 # by their trunks alone while its others came to 320, and setup missed by
-# 55.6 ps between them (run 023). The partitions' flops land about 30 ps
+# 55.6 ps between them (run 023). The goals are set once: a second pass,
+# which took them again from the taps after the first, raised the
+# estimator's goal to 340 ps, and its farthest taps, which the others'
+# delay buffers and sizes on their shared launch make later, went to 361
+# and 378 ps (a trial on run 024's routed partition). The partitions' flops land about 30 ps
 # after the top's, at the pins plus the partition's own tree, which stays
 # inside the 90 ps across the block.
 set top_goal 320.0
@@ -1104,44 +1115,6 @@ dict for {label entry} $sram_heads {
   dict set heads $label [list $head [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] $goal ""]
 }
 set heads [balance $heads]
-
-# Each refresh routes the clock afresh, and a region's latest tap moves with
-# it: in a trial on the placed partition's views the estimator's latest tap,
-# whose goal was its own 330 ps, came out at 350 ps with no delay buffer of
-# its own, once the others had theirs. So the goals are taken again from
-# the taps as they now stand, within the same bounds, and a region whose
-# goal rose by more than 5 ps is balanced once more.
-set raised {}
-dict for {name tap} $taps {
-  if {$name eq "axi"} {
-    continue
-  }
-  set region [dict get $tap_region $name]
-  set now [expr {min([sinks_mean [tap_sinks $tap]], $top_ceiling)}]
-  if {$now > [dict get $region_goals $region] + 5.0} {
-    dict set region_goals $region $now
-    dict set raised $region 1
-  }
-}
-if {[dict size $raised]} {
-  dict for {name head} $heads {
-    lassign $head pin sinks target anchor
-    if {[dict exists $tap_region $name] && [dict exists $raised [dict get $tap_region $name]]} {
-      dict set heads $name [list $pin $sinks [dict get $region_goals [dict get $tap_region $name]] $anchor]
-    }
-  }
-  dict for {label entry} $sram_heads {
-    lassign $entry head iterm clock
-    if {[dict exists $raised $clock] && [dict exists $heads $label]} {
-      lassign [dict get $heads $label] pin sinks target anchor
-      dict set heads $label [list $pin $sinks [dict get $region_goals $clock] $anchor]
-    }
-  }
-  dict for {region flag} $raised {
-    puts [format "Region %-10s goal raised to %6.1f ps" $region [dict get $region_goals $region]]
-  }
-  set heads [balance $heads]
-}
 
 # CLK_AXI
 # The clk_axi flops exchange data with the register file on the ungated
