@@ -759,11 +759,12 @@ The windows are derived as follows.
   minimum width, and every top region whose leaves lie more than
   about 100 um from the cluster (estimator, capture and the loader, whose
   lower table SRAM is about 330 um of route away) gets the same kind of trunk
-  to a tap at the centre of its leaves (DR-27). Only a channel launch with a
-  load more than 100 um away (the far partition's, about 130 um of M6, and
-  the estimator's, which four taps share) takes the 0.160 um width, where M6
-  over the partitions is nearly empty; at the minimum width the far pin came
-  24 ps after the others (run 023). The top's trees are balanced
+  to a tap at the centre of its leaves (DR-27). Only the channel launch of a
+  partition pin more than 100 um away (the far partition's, about 130 um of
+  M6) takes the 0.160 um width, where M6 over the partitions is nearly empty;
+  at the minimum width that pin came 24 ps after the others (run 023). The
+  estimator's launch, which four taps share, stays at the minimum width:
+  on the wider rule global route ended congested. The top's trees are balanced
   to the top window, never to the partitions' flops: each region's taps go to
   the latest of them, at least 320 ps and at most 340 ps, since delay can only
   be added. With one goal of

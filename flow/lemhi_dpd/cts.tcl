@@ -518,13 +518,14 @@ proc leaf_groups {loads radius} {
   return [lmap group $members centre $centres {list [lmap index $group {lindex $loads $index}] {*}$centre}]
 }
 
-# A channel launch with a load more than far_ride away takes the far rule
-# below, 0.160 um wide on M6 and M7: at the minimum width the far
-# partition's pin hung on about 130 um of M6 and came 24 ps after the others
-# (run 023), and the estimator's launch, which four taps share, left its two
-# farthest taps 20 to 30 ps after its others and moved them later with every
-# change on the net. Only these launches are wide, so the tracks over the
-# band stay as they are.
+# A channel launch whose partition pin lies more than far_ride away takes
+# the far rule below, 0.160 um wide on M6 and M7: at the minimum width the
+# far partition's pin hung on about 130 um of M6 and came 24 ps after the
+# others (run 023); on the rule it came at 174.8 ps. The estimator's launch,
+# which four taps share up to 133 um away, stays at the minimum width: on
+# the rule as well, global route ended congested (GRT-0115) at every
+# refresh of the tree stage and each refresh ran all its congestion passes
+# (a trial on run 024's routed partition).
 set far_ride 100.0
 set far_nets {}
 proc far_check {gate side x y what} {
@@ -568,7 +569,6 @@ foreach gate $gates {
       set side [side_of $tap_x]
       if {$side ne ""} {
         ride [$tap findITerm A] {} $gate $side clk_${name}_tap 0
-        far_check $gate $side $tap_x $tap_y "Tap $name"
       } else {
         set points [list [list [expr {$gate_x + 3.0}] $gate_y] [list [expr {$gate_x + 3.0}] $tap_y] [list $tap_x $tap_y]]
         build_trunk [$tap findITerm A] $points clk_${name}_tap 0
