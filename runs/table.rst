@@ -387,3 +387,23 @@ standard-cell area in um2.
      - 0
      - 0 (detailed route)
      -
+   * - 024
+     - bbc2265
+     - dpd_branch
+     - clean-clone make signoff: SIGNOFF PASS, 27 checks (final stage extracted)
+     - +3.3
+     -
+     - +7.6
+     -
+     - 0
+     -
+   * - 024
+     - 3dc6a20
+     - lemhi_dpd
+     - global route, region goals (pins 174.8 to 195.2 ps, top flops 289.8 to 364.9 ps)
+     - -57.3
+     - -2,172
+     - +6.2
+     - 0
+     -
+     -
