@@ -310,3 +310,108 @@ dict for {name time} $times {
   puts [format "ECO clock: partition pin %-10s %6.1f ps before, %6.1f ps after (median %.1f)" \
     $name [dict get $before_times $name] $time $goal]
 }
+
+# 4. REGION TAPS
+# The taps of one region are sized towards the median of their means, as the
+# partition pins are above: the single-fanout chain from each tap buffer
+# through its delay buffers to the root of its tree. A chain's first cell
+# stays as it is where its input net feeds other taps as well, since its
+# input load would move them too. In run 024 the tree stage had the
+# estimator's taps within 30 ps, and global route read a launching register
+# at 365.8 ps against a capturing one at 299.3 ps on another tap: setup
+# -57.3 ps inside the estimator.
+proc eco_tap_sinks {tap} {
+  set sinks {}
+  set pending [list [[$tap findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend pending [[[$load getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend sinks [eco_sta_pin $load]
+      }
+    }
+  }
+  return $sinks
+}
+proc eco_sinks_mean {sinks} {
+  return [eco_mean [lmap pin $sinks {eco_arrival $pin}]]
+}
+set region_taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_([a-z]+)([0-9]+)_tap$} [$inst getName] -> region index]} {
+    set chain {}
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getITerms]] == 2} {
+      lappend chain $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+    while {[llength [$net getITerms]] == 2} {
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      if {$load eq "" || ![string match BUF* [[$load getMaster] getName]]} {
+        break
+      }
+      lappend chain $load
+      set net [[$load findITerm Y] getNet]
+    }
+    dict lappend region_taps $region [list [$inst getName] [eco_tap_sinks $inst] $chain]
+  }
+}
+set tap_sizes [concat $trunk_sizes BUFx24_ASAP7_75t_L]
+set tap_resized 0
+dict for {region taps} $region_taps {
+  if {[llength $taps] < 2} {
+    continue
+  }
+  set before [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
+  set goal [eco_median $before]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach tap $taps {
+      lassign $tap name sinks chain
+      set slew_bound [expr {max($clock_slew_limit, [tcl::mathfunc::max {*}[lmap pin $sinks {eco_slew $pin}]])}]
+      set best_gap [expr {abs([eco_sinks_mean $sinks] - $goal)}]
+      if {$best_gap < 2.0} {
+        continue
+      }
+      set best_buffer ""
+      set best_size ""
+      foreach buffer $chain {
+        set original [[$buffer getMaster] getName]
+        foreach size $tap_sizes {
+          if {$size eq $original} {
+            continue
+          }
+          $buffer swapMaster [$db findMaster $size]
+          set gap [expr {abs([eco_sinks_mean $sinks] - $goal)}]
+          if {$gap < $best_gap - 0.5 && [tcl::mathfunc::max {*}[lmap pin $sinks {eco_slew $pin}]] <= $slew_bound} {
+            set best_gap $gap
+            set best_buffer $buffer
+            set best_size $size
+          }
+        }
+        $buffer swapMaster [$db findMaster $original]
+      }
+      if {$best_buffer ne ""} {
+        $best_buffer swapMaster [$db findMaster $best_size]
+        incr tap_resized
+      }
+    }
+  }
+  set after [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
+  foreach tap $taps mean_before $before mean_after $after {
+    puts [format "ECO clock: region %-10s tap %-22s %6.1f ps before, %6.1f ps after (median %.1f)" \
+      $region [lindex $tap 0] $mean_before $mean_after $goal]
+  }
+}
+puts "ECO clock: $tap_resized tap chain buffers resized"
