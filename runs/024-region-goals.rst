@@ -102,3 +102,21 @@ Decided
   (eleven loads), and the ECO's clock round balancing the estimator's taps
   against each other on the extraction, as it does for the leaves within a
   tap.
+
+Routed top
+----------
+
+Detailed route from 21:35 to 21:59 UTC. On the first extraction of the
+routed top (the ECO's clock round, before any change): setup -96.8 ps,
+hold -49.1 ps. The estimator's taps read 326.6 to 424.0 ps: those that hang
+on the estimator's shared channel launch (estimator3 to estimator6) came
+30 to 70 ps later than global route had them, and estimator5's tap, sized
+down to a BUFx2 by the tree stage, took 116.9 ps behind that launch.
+
+A trial of a new step of the ECO's clock round on this routed database and
+its extraction (commit c3bd9d7, in a folder of its own): the taps of each
+region are sized towards the median of their means along each tap's
+single-fanout chain. The estimator's taps went to 383.5 to 423.1 ps (the
+late ones have no chain that can be sized without moving the others), and
+setup went from -96.8 ps to -57.0 ps, hold from -49.1 ps to -71.9 ps,
+before any data-path repair.

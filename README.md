@@ -28,19 +28,19 @@ all twelve runs, against 0.98 and 1.97 before), with a realignment flag, a
 read offset and a neighbour lag-search pass to restore the alignment after a
 reset.
 
-The latest whole run is run 023, `make signoff` from a clean clone of
-67a9a3b. Its partition is signed off: SIGNOFF PASS with 26 checks (setup
-+3.3 ps at SS, hold +7.6 ps at FF), once its GDS was streamed, which the
-run's own pass missed after a synthesis race under `make -j 2` (mended in
-fba0cc7). Its top routed with no
-violation, but missed setup by 55.6 ps at global route inside the estimator,
-whose clock taps came out 30 ps apart against one goal, and its far
-partition pin came out at 214.4 ps against 180 to 190 ps; its ECO then
-stopped on a FIRM clock buffer (mended in 13b7702), and when restarted its
-repair round's detailed route stopped on a scan pin without an access point
-(DRT-1231). So no top of the current RTL has a whole signoff run yet. The
-last whole top signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, before
-the FIFO change).
+The latest whole run is run 024, `make signoff` from a clean clone of
+bbc2265, whose top was restarted at its clock-tree stage on 3dc6a20 (the
+commits between change only that stage). Its partition is signed off within
+the run: SIGNOFF PASS with 27 checks (setup +3.3 ps at SS, hold +7.6 ps at
+FF on the final stage's extraction). Its top routed with no global-route
+overflow but missed setup by 57.3 ps at global route inside the estimator:
+the tree stage now balances each region's taps to the latest of them, and
+had the estimator's taps within 30 ps, but at global route a launching
+register on one tap came 66.5 ps after a capturing one on another. The far
+partition pin came to 174.8 ps on a wider launch (214.4 ps in run 023). So
+no top of the current RTL has a whole signoff run yet. The last whole top
+signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, before the FIFO
+change).
 The clock slew step, the IR grid and the hand-off comparison have been tried
 on run 017's databases (runs 019 and 021).
 
@@ -48,15 +48,15 @@ on run 017's databases (runs 019 and 021).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (signoff, extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps; run 020: +5.7 ps, +38.0 ps in shift, hold +7.7 ps | 023, 67a9a3b; 020 |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks (DRC, LVS, slack, crossings, equivalence, IR and the record among them), on run 023's partition with its GDS streamed after the run's first signoff pass ended in error without it | 023, 67a9a3b (GDS streamed at 13b7702) |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same as run 023; run 020: +5.7 ps, +38.0 ps in shift, hold +7.7 ps | 024, bbc2265; 023; 020 |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 024, bbc2265 |
 | routed top, setup at SS and hold at FF (extracted) | 0 ps | setup +20.0 ps, hold +3.1 ps, both modes, before the FIFO change; run 020's top: -135.1 ps and -15.0 ps on its first extraction (estimator clock spread), stopped | 017, 4601afe; 020 |
 | routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF OPEN on run 017 (before the FIFO change): 26 checks pass, clock slew and ir open; both mended since on run 017's databases (runs 019 and 021) | 017, 4601afe |
-| `make signoff` from a clean checkout | every step passes | run 023 (67a9a3b): stopped by a synthesis race and by the top ECO on a FIRM clock buffer, both mended since; partition signoff 24 checks pass, DRC and LVS in error without GDS; top setup -55.6 ps at global route | 023, 67a9a3b |
+| `make signoff` from a clean checkout | every step passes | run 024 (bbc2265, top from 3dc6a20): partition SIGNOFF PASS with 27 checks; top routed with no overflow, setup -57.3 ps at global route and -96.8 ps on the routed top's first extraction (the estimator's taps 326.6 to 424.0 ps); run 023 (67a9a3b) stopped earlier | 024; 023, 67a9a3b |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 184.8 to 214.4 ps at SS (29.6 ps apart), clock-tree stage on global route; routed run 017: 249.1 to 255.3 ps | 023, 67a9a3b; 017, 4601afe |
-| top `clk_core` flops | 285 to 350 ps (limit 350) | 290.3 to 355.6 ps at SS (65.3 ps apart) at global route, the estimator taps late by their trunks; routed run 017: 377.3 to 467.4 ps | 023, 67a9a3b; 017, 4601afe |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 174.8 to 195.2 ps at SS (20.4 ps apart), clock-tree stage on global route (run 023: 184.8 to 214.4 ps); routed run 017: 249.1 to 255.3 ps | 024, 3dc6a20; 023; 017, 4601afe |
+| top `clk_core` flops | 285 to 350 ps (limit 350) | 289.8 to 364.9 ps at SS (75.1 ps apart) at global route (run 023: 290.3 to 355.6 ps), the estimator's taps apart; routed run 017: 377.3 to 467.4 ps | 024, 3dc6a20; 023; 017, 4601afe |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 162.2 to 183.6 ps, 21.5 ps (SS, in the top) | `make clock-plan` on run 017, 4601afe |
 | `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 90.1 ps (missed; 81.7 ps at FF), 60.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
 | `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 165.8 ps, 5.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
