@@ -319,7 +319,10 @@ dict for {name time} $times {
 # input load would move them too. In run 024 the tree stage had the
 # estimator's taps within 30 ps, and global route read a launching register
 # at 365.8 ps against a capturing one at 299.3 ps on another tap: setup
-# -57.3 ps inside the estimator.
+# -57.3 ps inside the estimator. This file runs in the ECO's own scope, whose
+# record of the cells is named before: in run 025 this step used that name
+# for its tap means, so every cell counted as changed and every net was
+# routed again.
 proc eco_tap_sinks {tap} {
   set sinks {}
   set pending [list [[$tap findITerm Y] getNet]]
@@ -374,8 +377,8 @@ dict for {region taps} $region_taps {
   if {[llength $taps] < 2} {
     continue
   }
-  set before [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
-  set goal [eco_median $before]
+  set means_before [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
+  set goal [eco_median $means_before]
   for {set pass 0} {$pass < 3} {incr pass} {
     foreach tap $taps {
       lassign $tap name sinks chain
@@ -408,8 +411,8 @@ dict for {region taps} $region_taps {
       }
     }
   }
-  set after [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
-  foreach tap $taps mean_before $before mean_after $after {
+  set means_after [lmap tap $taps {eco_sinks_mean [lindex $tap 1]}]
+  foreach tap $taps mean_before $means_before mean_after $means_after {
     puts [format "ECO clock: region %-10s tap %-22s %6.1f ps before, %6.1f ps after (median %.1f)" \
       $region [lindex $tap 0] $mean_before $mean_after $goal]
   }
