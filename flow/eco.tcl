@@ -133,7 +133,12 @@ foreach round $rounds {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   }
 
+  # A changed cell that the tree stage left FIRM, such as a resized or moved
+  # clock buffer, is legalized as well and FIRM again after: run 024's ECO
+  # left ten resized clock buffers overlapping their locked neighbours, and
+  # its placement check stopped the stage (DPL-0033).
   set changed {}
+  set firm {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -142,6 +147,10 @@ foreach round $rounds {
       }
     } else {
       lappend changed $inst
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
+      }
     }
   }
   detailed_placement
@@ -149,6 +158,9 @@ foreach round $rounds {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
   puts "ECO: round $round_index, [llength $changed] new, resized or moved cells"
 
