@@ -120,3 +120,23 @@ single-fanout chain. The estimator's taps went to 383.5 to 423.1 ps (the
 late ones have no chain that can be sized without moving the others), and
 setup went from -96.8 ps to -57.0 ps, hold from -49.1 ps to -71.9 ps,
 before any data-path repair.
+
+How the run ended
+-----------------
+
+The top's ECO (commit 3dc6a20, no region-tap step) ran both rounds. Its
+clock round changed 90 cells and routed 120 nets again. Its repair round
+started at setup -96.4 ps and hold -48.1 ps on a fresh extraction. Setup
+repair ended at -38.2 ps on its own estimate (2,163 buffers), hold repair
+at +10.0 ps; 2,964 cells changed and 5,226 nets were routed again, with no
+DRT-1231 stop. The stage then stopped on its placement check (DPL-0033):
+ten cells overlapped clock buffers that the clock round had resized. The
+tree stage leaves clock buffers FIRM, and the ECO legalizes only cells
+that are not FIRM, while it locks their unchanged neighbours. Mended in
+fbd3dcf: a changed FIRM cell is legalized and set FIRM again after.
+
+With no final top, the top's signoff run gave SIGNOFF FAIL (5 checks
+passed, the rest failed or were in error for want of the top's files), and
+the own checks that read the final top failed. Four-state and latency
+passed. The partition's signoff run passed (above). When the own checks
+started, their make began the top's ECO again, and it was stopped.
