@@ -407,3 +407,23 @@ standard-cell area in um2.
      - 0
      -
      -
+   * - 024
+     - 3dc6a20
+     - lemhi_dpd
+     - routed top, first extraction; ECO repair reached -38.2 ps on its own estimate, then stopped on DPL-0033
+     - -96.8
+     -
+     - -49.1
+     - 0
+     - 0 (detailed route)
+     -
+   * - 025
+     - fbd3dcf
+     - lemhi_dpd
+     - ECO with the region-tap step on run 024's routed top: -57.0 ps after the clock step (trial), every cell counted as changed, stopped
+     - -57.0
+     -
+     - -71.9
+     -
+     -
+     -

@@ -37,8 +37,15 @@ overflow but missed setup by 57.3 ps at global route inside the estimator:
 the tree stage now balances each region's taps to the latest of them, and
 had the estimator's taps within 30 ps, but at global route a launching
 register on one tap came 66.5 ps after a capturing one on another. The far
-partition pin came to 174.8 ps on a wider launch (214.4 ps in run 023). So
-no top of the current RTL has a whole signoff run yet. The last whole top
+partition pin came to 174.8 ps on a wider launch (214.4 ps in run 023). On
+the routed top's first extraction setup was -96.8 ps, with the estimator's
+taps 326.6 to 424.0 ps; the ECO's repair round brought it to -38.2 ps on
+its own estimate, and the stage then stopped on overlapping clock buffers
+(mended in fbd3dcf). A region-tap step for the ECO's clock round (c3bd9d7)
+took the first extraction from -96.8 to -57.0 ps in a trial; its ECO run on
+run 024's routed top (run 025) found every cell changed and spent its time
+routing all nets again, and was stopped. So no top of the current RTL has
+a whole signoff run yet. The last whole top
 signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, before the FIFO
 change).
 The clock slew step, the IR grid and the hand-off comparison have been tried
@@ -52,7 +59,7 @@ on run 017's databases (runs 019 and 021).
 | whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 024, bbc2265 |
 | routed top, setup at SS and hold at FF (extracted) | 0 ps | setup +20.0 ps, hold +3.1 ps, both modes, before the FIFO change; run 020's top: -135.1 ps and -15.0 ps on its first extraction (estimator clock spread), stopped | 017, 4601afe; 020 |
 | routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF OPEN on run 017 (before the FIFO change): 26 checks pass, clock slew and ir open; both mended since on run 017's databases (runs 019 and 021) | 017, 4601afe |
-| `make signoff` from a clean checkout | every step passes | run 024 (bbc2265, top from 3dc6a20): partition SIGNOFF PASS with 27 checks; top routed with no overflow, setup -57.3 ps at global route and -96.8 ps on the routed top's first extraction (the estimator's taps 326.6 to 424.0 ps); run 023 (67a9a3b) stopped earlier | 024; 023, 67a9a3b |
+| `make signoff` from a clean checkout | every step passes | run 024 (bbc2265, top from 3dc6a20): partition SIGNOFF PASS with 27 checks; top routed with no overflow, setup -57.3 ps at global route and -96.8 ps on the routed top's first extraction (the estimator's taps 326.6 to 424.0 ps), -38.2 ps after the ECO's repair on its own estimate, then the ECO stopped on DPL-0033 (mended in fbd3dcf); top SIGNOFF FAIL for want of a final top | 024; 023, 67a9a3b |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
 | partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 174.8 to 195.2 ps at SS (20.4 ps apart), clock-tree stage on global route (run 023: 184.8 to 214.4 ps); routed run 017: 249.1 to 255.3 ps | 024, 3dc6a20; 023; 017, 4601afe |
