@@ -323,6 +323,11 @@ dict for {name time} $times {
 # record of the cells is named before: in run 025 this step used that name
 # for its tap means, so every cell counted as changed and every net was
 # routed again.
+# The step runs only with ECO_REGION_TAPS=1, which the flow does not set:
+# in run 025 the ECO counted every cell as changed after it and routed all
+# nets again, while a stand-alone session of the same step counted 106; the
+# cause is not found.
+if {[info exists ::env(ECO_REGION_TAPS)] && $::env(ECO_REGION_TAPS)} {
 proc eco_tap_sinks {tap} {
   set sinks {}
   set pending [list [[$tap findITerm Y] getNet]]
@@ -418,3 +423,4 @@ dict for {region taps} $region_taps {
   }
 }
 puts "ECO clock: $tap_resized tap chain buffers resized"
+}

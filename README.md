@@ -44,7 +44,8 @@ its own estimate, and the stage then stopped on overlapping clock buffers
 (mended in fbd3dcf). A region-tap step for the ECO's clock round (c3bd9d7)
 took the first extraction from -96.8 to -57.0 ps in a trial; its ECO run on
 run 024's routed top (run 025) found every cell changed and spent its time
-routing all nets again, and was stopped. So no top of the current RTL has
+routing all nets again, and was stopped; the step now runs only when
+ECO_REGION_TAPS is set, which the flow does not do. So no top of the current RTL has
 a whole signoff run yet. The last whole top
 signoff run is run 017 (SIGNOFF OPEN, commit 4601afe, before the FIFO
 change).
