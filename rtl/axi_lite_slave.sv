@@ -43,7 +43,8 @@ module axi_lite_slave (
     RESPOND
   } state_t;
 
-  state_t     state_q;
+  (* fsm_encoding = "none" *)
+  state_t     state_q;  // kept as coded, so that the netlist's registers match the RTL's
   logic       write_taken;
   logic       read_taken;
   logic [1:0] resp_q;

@@ -19,7 +19,8 @@ module capture_orx (
     WRITE
   } orx_state_t;
 
-  orx_state_t  state;
+  (* fsm_encoding = "none" *)
+  orx_state_t  state;  // kept as coded, so that the netlist's registers match the RTL's
   logic        trigger_sync;
   logic        accepted_flag;
   logic [11:0] delay_count;

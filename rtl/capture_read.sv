@@ -27,7 +27,8 @@ module capture_read (
     DATA
   } read_state_t;
 
-  read_state_t state;
+  (* fsm_encoding = "none" *)
+  read_state_t state;  // kept as coded, so that the netlist's registers match the RTL's
   logic        observation;                       // CAP_OBS, else CAP_ACT or CAP_NBR
   logic        neighbour;                         // CAP_NBR
   logic [9:0]  index;

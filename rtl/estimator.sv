@@ -42,7 +42,8 @@ module estimator (
   } host_state_t;
 
   // PASS SEQUENCE
-  pass_state_t        state;
+  (* fsm_encoding = "none" *)
+  pass_state_t        state;  // kept as coded, so that the netlist's registers match the RTL's
   logic               started_epoch;
   logic [6:0]         clear_addr;
   logic [3:0]         phase;
@@ -372,7 +373,8 @@ module estimator (
   // READ-MODIFY-WRITE
   // Read at the product's last stage, add, write back two cycles later. The
   // same word is read again nine cycles after its first read.
-  host_state_t      host_state;
+  (* fsm_encoding = "none" *)
+  host_state_t      host_state;  // kept as coded, so that the netlist's registers match the RTL's
   logic [1:0]       host_file;
   logic [6:0]       host_addr;
   logic             host_half;

@@ -116,7 +116,8 @@ module lemhi_regs
     ACKNOWLEDGE
   } state_t;
 
-  state_t     state_q;
+  (* fsm_encoding = "none" *)
+  state_t     state_q;  // kept as coded, so that the netlist's registers match the RTL's
   logic       handshake_rst_n;
   logic       memory_busy;
   logic       local_hit_q;

@@ -243,7 +243,8 @@ module table_loader
     HOST_MODIFY
   } host_state_t;
 
-  host_state_t  host_state_q;
+  (* fsm_encoding = "none" *)
+  host_state_t  host_state_q;  // kept as coded, so that the netlist's registers match the RTL's
   logic [7:0]   host_addr_q;
   logic [1:0]   host_kind_q;
   logic [1:0]   host_lane_q;

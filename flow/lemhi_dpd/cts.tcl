@@ -152,7 +152,7 @@ foreach gate $gates {
 
 # ROOT
 # The port's driver sees one buffer right at the pin, which drives the gates
-# and the ungated tap. Every gate is sized up to ICGx4, since the x1 cell of
+# and the ungated feed. Every gate is sized up to ICGx4, since the x1 cell of
 # the wrapper took 170 ps to drive its two buffers at SS.
 set root_y [expr {$band_top - 1.0}]
 set root [insert_clock_buffer $root_net [$root_net getITerms] BUFx12_ASAP7_75t_L clk_core_root $root_x $root_y]
@@ -423,9 +423,8 @@ proc channel_launch {gate side} {
     set index [llength [lsearch -all [dict keys $::channel_launches] "* $side"]]
     set x [dict get $::channel_x $side]
     set y [expr {$::band_bottom - 3.0 - 3.0 * $index}]
-    set gclk [[$gate findITerm GCLK] getNet]
-    set region [lindex [split [$gate getName] /] end-1]
-    regsub {^u_cg_} $region {} region
+    set gclk [source_net $gate]
+    set region [source_region $gate]
     set buffer [insert_clock_buffer $gclk {} BUFx24_ASAP7_75t_L clk_${region}_${side}_launch $x $y]
     lappend ::trunk_nets $gclk [[$buffer findITerm Y] getNet]
     dict set ::channel_launches $key $buffer
@@ -450,24 +449,44 @@ proc ride {load point gate side name last} {
 }
 
 # TAPS
-# The ungated clk_core flops hang from one buffer beside the gates, and the
-# clk_axi flops from one buffer at their port. The leaves of each region are
-# split into groups, none of whose leaves lies more than group_radius from
-# the group's centre. A group whose farthest leaf lies more than 100 um from
-# the gate gets a tap at its centre, fed by a trunk, and the others a tap
-# beside the gate. The tree builder grows a tree under each tap and leaves
-# the trunks above it alone.
+# The ungated clk_core flops hang from a feed buffer beside the gates, which
+# stands in for a gate, and the clk_axi flops from one buffer at their port.
+# The leaves of each region, the ungated ones among them, are split into
+# groups, none of whose leaves lies more than group_radius from the group's
+# centre. A group whose farthest leaf lies more than 100 um from the gate
+# gets a tap at its centre, fed by a trunk, and the others a tap beside the
+# gate. The tree builder grows a tree under each tap and leaves the trunks
+# above it alone. The ungated flops had one tap beside the gates until run
+# 028: its tree reached the lane 2 and 3 ingress registers beside the east
+# partitions, about 190 um away, through 110 ps of wire, and they came 113
+# ps after the mean of the clk_core port registers on the final extraction.
 set group_radius 75.0
 set taps {}
+set tap_region {}
 set loads {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend loads $iterm
   }
 }
-set tap [insert_clock_buffer $root_net $loads BUFx12_ASAP7_75t_L clk_core_tap [expr {$root_x + 4.0}] $cluster_y]
-dict set taps clk_core $tap
-set tap_region [dict create clk_core clk_core]
+set core_feed [insert_clock_buffer $root_net $loads BUFx12_ASAP7_75t_L clk_core_feed [expr {$root_x + 4.0}] $cluster_y]
+
+# The output net of a gate, or of the ungated feed, and its region's name.
+proc source_net {gate} {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$gate findITerm Y]
+  }
+  return [$output getNet]
+}
+proc source_region {gate} {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return core
+  }
+  set region [lindex [split [$gate getName] /] end-1]
+  regsub {^u_cg_} $region {} region
+  return $region
+}
 
 # Groups of loads by k-means on their locations, from k equal slices in x,
 # with k raised until every group fits the radius.
@@ -576,10 +595,9 @@ proc tap_launch {gate side name to_x to_y} {
 set lane_y [expr {$band_bottom + 1.0}]
 set partition_pins {}
 set region_ends {}
-foreach gate $gates {
-  set region [lindex [split [$gate getName] /] end-1]
-  regsub {^u_cg_} $region {} region
-  set gclk [[$gate findITerm GCLK] getNet]
+foreach gate [concat $gates [list $core_feed]] {
+  set region [source_region $gate]
+  set gclk [source_net $gate]
   set loads {}
   foreach iterm [$gclk getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "dpd_branch"} {
@@ -1167,8 +1185,14 @@ set heads [balance $heads]
 
 # CLK_AXI
 # The clk_axi flops exchange data with the register file on the ungated
-# clk_core tap, so the clk_axi root is delayed to the mean of those flops.
-set partners [sinks_mean [tap_sinks [dict get $taps clk_core]]]
+# clk_core taps, so the clk_axi root is delayed to the mean of those flops.
+set partners {}
+dict for {name tap} $taps {
+  if {$name ne "axi" && [dict get $tap_region $name] eq "core"} {
+    lappend partners {*}[tap_sinks $tap]
+  }
+}
+set partners [sinks_mean $partners]
 set axi_tap [dict get $taps axi]
 set axi_heads [balance [dict create axi [list [$axi_tap findITerm A] [tap_sinks $axi_tap] $partners $axi_tap]]]
 dict set heads axi [dict get $axi_heads axi]

@@ -223,8 +223,9 @@ proc trim_only_load {net} {
   return ""
 }
 
-# The clk_core taps by name, each with its region: clk_core_tap for the
-# ungated registers, clk_REGION_tap or clk_REGIONn_tap behind a gate.
+# The clk_core taps by name, each with its region: clk_core_tap or
+# clk_coren_tap for the ungated registers, clk_REGION_tap or clk_REGIONn_tap
+# behind a gate.
 set tap_regions {}
 set trim_regions {core branch0 branch1 branch2 branch3 estimator capture loader}
 foreach inst [$trim_block getInsts] {
