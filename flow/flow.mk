@@ -171,7 +171,7 @@ top_ENV = DESIGN=lemhi_dpd BUILD_DIR=build/top SDC=constraints/lemhi_dpd_func.sd
   MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/place_views/dpd_branch_CORNER.lib' \
   SLVT_ALLOWED=0 PLACE_DENSITY=0.60 \
   SCAN_CHAINS='clk_core 8 clk_axi 9 clk_orx 10' \
-  SCAN_EXCLUDE='*_sync/*'
+  SCAN_EXCLUDE='*_sync.*'
 TOP_SDC = $(wildcard constraints/lemhi_dpd_*.sdc)
 
 $(eval $(call synthesis,top,lemhi_dpd,LVT,$(PLACE_VIEWS)))

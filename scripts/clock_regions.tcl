@@ -103,7 +103,7 @@ proc report_sinks {label found} {
 region_line "parasitics: $parasitics"
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_cg_*/* [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match {*u_cg_*[/.]*} [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -112,7 +112,7 @@ if {[llength $gates] != 7} {
   region_fail "[llength $gates] regional gates found, 7 expected"
 }
 foreach gate $gates {
-  regexp {u_cg_([a-z0-9]+)/} [$gate getName] -> region
+  regexp {u_cg_([a-z0-9]+)[/.]} [$gate getName] -> region
   lassign [$gate getLocation] x y
   region_line [format "region %s: gate %s at %.2f, %.2f um, its clock at %.1f ps" $region [$gate getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [arrival [$gate findITerm GCLK]]]

@@ -32,5 +32,12 @@ export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram
 
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS  = 888.8
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The top is synthesized flat, its instances named with '.' between the
+# levels (u_regions.u_cg_branch0.u_icg). With the hierarchy kept, a register
+# that drives a module's output carried the child's name in the netlist
+# (u_capture_read.mem_resp) and the parent's net in the RTL that signoff
+# reads (cap_resp), registers merged inside a module kept the other copy's
+# name, and signoff's register comparison paired neither: run 028's rtl
+# check left 24 RTL registers without a partner and 257 next states
+# unproved behind them. The same netlist synthesized flat passes it.
+export SYNTH_HIERARCHICAL      = 0

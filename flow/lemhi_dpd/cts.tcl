@@ -483,7 +483,7 @@ proc source_region {gate} {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     return core
   }
-  set region [lindex [split [$gate getName] /] end-1]
+  set region [lindex [split [$gate getName] /.] end-1]
   regsub {^u_cg_} $region {} region
   return $region
 }
@@ -662,7 +662,7 @@ set orx_tap [insert_clock_buffer $orx_net $loads BUFx12_ASAP7_75t_L clk_orx_tap 
 
 proc gate_of {gates region} {
   foreach gate $gates {
-    if {[string match "*u_cg_${region}/*" [$gate getName]]} {
+    if {[string match "*u_cg_${region}\[/.\]*" [$gate getName]]} {
       return $gate
     }
   }
@@ -713,7 +713,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver ne ""} {
-      set clock [lindex [split [$driver getName] /] end-1]
+      set clock [lindex [split [$driver getName] /.] end-1]
       regsub {^u_cg_} $clock {} clock
       set ends [lsort -real -index 0 [lmap end [dict get $region_ends $clock] {
         lassign $end feed from_x from_y
