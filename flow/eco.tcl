@@ -54,6 +54,30 @@ proc destroy_signal_wires {nets} {
   puts "ECO: $count nets rerouted"
 }
 
+# Nets on a non-default rule wider than a layer's minimum width are routed
+# again with the changed nets. In run 028 the detailed route of the ECO put a
+# rerouted leaf net 0.032 um beside the far partition's launch, which it had
+# kept, 0.160 um wide on M6, where the kit's spacing table asks 0.072 um of a
+# wire that wide, and reported no violation; signoff's routing check found
+# the two markers. The route stage, which routes both together, left none.
+proc wide_rule_nets {} {
+  set wide {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+        lappend wide $net
+        break
+      }
+    }
+  }
+  return $wide
+}
+
 # The detailed route of an ECO can stop on DRT-1231, a pin without an access
 # point, on a net whose wires were kept: the top's repair round of run 023
 # stopped so on the scan input of an estimator register that it had not
@@ -173,6 +197,9 @@ foreach round $rounds {
           dict set nets [$iterm getNet] 1
         }
       }
+    }
+    foreach net [wide_rule_nets] {
+      dict set nets $net 1
     }
     destroy_signal_wires [dict keys $nets]
     global_route -end_incremental -congestion_report_file $reports/congestion_eco$round_index.rpt
