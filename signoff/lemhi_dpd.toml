@@ -144,9 +144,9 @@ reason = "The idle request is a level from a register on the ungated clk_core, s
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane*.u_ingress.count_gray_q"]
+from = ["g_lane*.u_ingress.count_gray_q", "g_lane*.u_ingress.count_q[5]"]
 to = ["u_branch*.fifo_count_gray"]
-reason = "The sample count S leaves a register on the ungated clk_core in Gray code, within 200 ps of its 400 ps bound at the top, and is synchronized into clk_dac inside the partition, where the partition's own sign-off checks the synchronizer (specification, Branch datapath and Crossings)."
+reason = "The sample count S leaves a register on the ungated clk_core in Gray code, within 200 ps of its 400 ps bound at the top, and is synchronized into clk_dac inside the partition, where the partition's own sign-off checks the synchronizer (specification, Branch datapath and Crossings). The Gray code's top bit equals the count's top bit, and the flat synthesis keeps one register for both, named count_q[5]."
 
 [[crossing]]
 scheme = "other"
