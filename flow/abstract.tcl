@@ -71,6 +71,70 @@ proc view_clock_tree_paths {text pin_name} {
   return [list $start $end $values]
 }
 
+# A clock port that reaches registers as well as partition pins (clk_core):
+# write_timing_model gives its earliest insertion from the registers but its
+# latest from a partition pin alone, without the partition's tree (run 029:
+# 184.3 ps latest against 272.1 ps earliest at SS, where the database has
+# 374.5 ps). Its four clock tree path values are set here from the database,
+# with the derates left out as write_timing_model leaves them out: the
+# earliest and latest arrival of each edge over the top's register and SRAM
+# clock pins and over each partition pin plus the partition's tree from its
+# view at the same corner, the partition pin being the one named as the
+# port, and each edge counted from that edge of the clock's waveform. The
+# port is left as written if no partition pin is among its sinks.
+proc mixed_clock_tree_paths {text clock port partition_text} {
+  set early {rise {} fall {}}
+  set late {rise {} fall {}}
+  set trees {}
+  unset_timing_derate
+  set edge_time [dict create rise [sta::time_sta_ui [$clock time rise]] fall [sta::time_sta_ui [$clock time fall]]]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set pin_name [get_property $pin lib_pin_name]
+    set tree {min_rise 0 min_fall 0 max_rise 0 max_fall 0}
+    if {[get_property $cell ref_name] eq "dpd_branch"} {
+      # The partition's other clock pins (clk_dac) are no sinks of this one.
+      if {$pin_name ne $port} {
+        continue
+      }
+      if {![dict exists $trees $pin_name]} {
+        set found [view_clock_tree_paths $partition_text $pin_name]
+        if {$found eq {}} {
+          continue
+        }
+        dict set trees $pin_name [lindex $found 2]
+      }
+      set tree [dict get $trees $pin_name]
+    }
+    foreach edge {rise fall} {
+      set offset [expr {[dict get $tree min_$edge] - [dict get $edge_time $edge]}]
+      dict lappend early $edge [expr {[get_property $pin arrival_min_$edge] + $offset}]
+      set offset [expr {[dict get $tree max_$edge] - [dict get $edge_time $edge]}]
+      dict lappend late $edge [expr {[get_property $pin arrival_max_$edge] + $offset}]
+    }
+  }
+  if {[dict size $trees] == 0} {
+    return $text
+  }
+  set arcs [view_clock_tree_paths $text $port]
+  if {$arcs eq {}} {
+    error "abstract: no clock tree paths for $port"
+  }
+  lassign $arcs start end values
+  set body [string range $text $start $end]
+  foreach edge {rise fall} {
+    foreach {kind figure} [list min [tcl::mathfunc::min {*}[dict get $early $edge]] \
+                                max [tcl::mathfunc::max {*}[dict get $late $edge]]] {
+      set figure [format %.5f $figure]
+      if {[regsub [clock_tree_pattern $kind $edge] $body "\\1$figure\\3" body] != 1} {
+        error "abstract: $port ${kind}_clock_tree_path $edge not replaced"
+      }
+      puts "abstract: $port ${kind}_$edge [dict get $values ${kind}_$edge] from write_timing_model, $figure from the database and partition [join [dict keys $trees] {, }]"
+    }
+  }
+  return "[string range $text 0 [expr {$start - 1}]]$body[string range $text [expr {$end + 1}] end]"
+}
+
 set partition_view {}
 foreach lib $::env(MACRO_LIBS) {
   if {[string match *dpd_branch_CORNER.lib $lib]} {
@@ -119,7 +183,11 @@ if {$stage eq "final" && $partition_view ne ""} {
       }
     }
     set pin_names [lsort -unique $pin_names]
-    if {$other > 0 || [llength $pin_names] != 1} {
+    if {$other > 0} {
+      set text [mixed_clock_tree_paths $text $clock $port $partition_text]
+      continue
+    }
+    if {[llength $pin_names] != 1} {
       continue
     }
     set tree [view_clock_tree_paths $partition_text [lindex $pin_names 0]]

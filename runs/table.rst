@@ -467,3 +467,23 @@ standard-cell area in um2.
      -
      -
      -
+   * - 029
+     - 2810940
+     - dpd_branch
+     - ``make signoff`` from a clean clone: final stage, extracted; SIGNOFF PASS, 27 checks (final netlist as in runs 027 and 028)
+     - +3.3
+     -
+     - +7.6
+     -
+     - 0
+     -
+   * - 029
+     - 2810940
+     - lemhi_dpd
+     - ``make signoff`` from a clean clone (flat top synthesis, ungated leaf taps): final stage, extracted; global route -63.9; SIGNOFF FAIL, 23 passed, rtl, routing and port skew among them (crossings, slack, record fail; rtl, routing and clocks also on their stale pending rows)
+     - -1.0
+     - -6.9
+     - +3.1
+     -
+     - 0
+     - 4,130

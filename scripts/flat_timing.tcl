@@ -124,9 +124,74 @@ if {$mode eq "shift"} {
 
 # CONSTRAINTS
 # The clocks are propagated, so the port budgets count from the mean register
-# clock, as at sign-off after the tree.
+# clock, as at sign-off after the tree. Sign-off measures that mean over the
+# top's own registers, the partitions being macros there, and the integration
+# notes give it as the top's rows; in this session the partitions' registers
+# are registers of the design as well, and at_mean_arrival would take its
+# mean over them too (run 029: a reference at 382.1 ps at SS against the top
+# registers' mean of 316.6 ps). So the top's SDC and the files it sources
+# from constraints/ are read from copies in which flat_at_mean_arrival stands
+# for at_mean_arrival: the reference is the top register nearest the mean of
+# the top's registers, each at the midpoint of its earliest and latest
+# rising clock arrival, leaving out every register inside a partition, every
+# SRAM and every clock gate.
+proc flat_at_mean_arrival {clock} {
+  foreach other [sta::all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      sta::set_propagated_clock $other
+    }
+  }
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_branch*/* [get_full_name $pin]] || [regexp {^(fakeram|fakeregfile|ICG)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    dict set times [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  }
+  if {[dict size $times] == 0} {
+    # As at sign-off, a clock with no register of the top's own counts its
+    # budgets from its edge at the port.
+    puts "flat_timing: $::label, $clock has no top register, its budgets count from the port"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set best ""
+  dict for {name time} [lsort -stride 2 -index 0 $times] {
+    if {$best eq "" || abs($time - $mean) < $best_off} {
+      set best $name
+      set best_off [expr {abs($time - $mean)}]
+    }
+  }
+  puts [format "flat_timing: %s, %s budgets count from %s, %.1f ps, mean of %d top registers %.1f ps" \
+    $::label $clock $best [dict get $times $best] [dict size $times] $mean]
+  return [list -clock $clock -reference_pin [get_pins $best]]
+}
+proc flat_sdc_copy {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set copy $::out/sdc/[file tail $file]
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\s*)source\s+(constraints/\S+)\s*$} $line -> indent included]} {
+      set line "${indent}source [flat_sdc_copy $included]"
+    }
+    lappend lines [string map {{[at_mean_arrival } {[flat_at_mean_arrival }} $line]
+  }
+  file mkdir $::out/sdc
+  set stream [open $copy w]
+  puts -nonewline $stream [join $lines "\n"]
+  close $stream
+  return $copy
+}
 set ::clock_tree_built 1
-read_sdc $top_sdc
+read_sdc [flat_sdc_copy $top_sdc]
 
 # PARTITION CROSSINGS
 # The top's SDC bounds only the crossings at the top. Those inside each copy
