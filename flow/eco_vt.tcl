@@ -402,17 +402,31 @@ proc vt_other {master flavour} {
   return $name
 }
 
-# Data-path cells of a path end: instance, output pin and stage delay.
-proc vt_path_cells {end} {
+# Data-path cells of a path end: instance, output pin and stage delay. With
+# ECO_VT_REGISTERS=1 a setup path's launch register counts too, its stage
+# being clock to output: run 029's top stopped at -1.04 ps on a multiplier
+# path whose only LVT cell left was its launch register, 61.4 ps from clock
+# to output. A path's first point is the launch register's output, so that
+# stage is read from the register's clock pin.
+set vt_registers [expr {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)}]
+proc vt_path_cells {end kind} {
   set cells {}
   set previous ""
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
-      if {![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      if {$previous eq "" && $kind eq "max" && $::vt_registers && [$master isSequential] && ![$master isBlock]} {
+        foreach clock_pin [get_pins -of_objects $cell -filter "direction==input"] {
+          if {[get_property $clock_pin is_register_clock]} {
+            lappend cells [list $inst $pin [expr {$arrival - [get_property $clock_pin arrival_max_rise]}]]
+            break
+          }
+        }
+      } elseif {$previous ne "" && ![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         lappend cells [list $inst $pin [expr {$arrival - $previous}]]
       }
     }
@@ -437,7 +451,7 @@ foreach {kind goal other other_goal} [list max $setup_margin min $hold_margin mi
     set endpoint [get_property $end endpoint]
     set best ""
     set best_rank -1e30
-    foreach cell [vt_path_cells $end] {
+    foreach cell [vt_path_cells $end $kind] {
       lassign $cell inst pin delay
       if {[dict exists $tried [$inst getName]]} {
         continue

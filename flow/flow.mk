@@ -228,7 +228,7 @@ $(eval $(call stage,top,eco,route.odb,eco.tcl,$(TOP_SDC) flow/extract.tcl flow/l
 # the wire behind each input pin: flat timing read a crossbar select path
 # into u_branch3 at -4.9 ps where the top's own timing had about +11 ps
 # (run 017). The final stage fails on any clock pin over 60 ps at TT.
-$(eval $(call stage,top,eco_vt,eco.odb,eco_vt.tcl,$(TOP_SDC) flow/extract.tcl flow/lemhi_dpd/eco_clock_vt.tcl,$(TOP_ROUTED) CORNERS='SS TT FF' SLVT_ALLOWED=1 ECO_SETUP_MARGIN=20 ECO_SLEW_TARGET=54 ECO_VT_CLOCK_TCL=flow/lemhi_dpd/eco_clock_vt.tcl))
+$(eval $(call stage,top,eco_vt,eco.odb,eco_vt.tcl,$(TOP_SDC) flow/extract.tcl flow/lemhi_dpd/eco_clock_vt.tcl,$(TOP_ROUTED) CORNERS='SS TT FF' SLVT_ALLOWED=1 ECO_SETUP_MARGIN=20 ECO_SLEW_TARGET=54 ECO_VT_REGISTERS=1 ECO_VT_CLOCK_TCL=flow/lemhi_dpd/eco_clock_vt.tcl))
 $(eval $(call final,top,lemhi_dpd,$(TOP_LEFS),fake.*,build/branch/final.gds,$(TOP_ROUTED),eco_vt))
 TOP_VIEW_LIBS = MACRO_LIBS='$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) build/branch/views/dpd_branch_CORNER.lib'
 $(eval $(call timing,top,cts,$(TOP_SDC),,$(TOP_VIEW_LIBS)))

@@ -11,9 +11,9 @@
 # Delay moves about twice as far at SS as at FF on a gate and less on a
 # wire, so the chains, which differ in their mix of gates and wire, can
 # bring both corners together. Each step takes the one swap that most
-# lowers the larger of the two spreads, the slow corner read as the latest
-# arrival and the fast one as the earliest, and the steps end when no swap
-# gains 0.2 ps. A swap may not raise a chain's worst slew above its own
+# lowers the cost below (chiefly the larger of the two spreads), the slow
+# corner read as the latest arrival and the fast one as the earliest, and
+# the steps end when no swap gains 0.2 ps. A swap may not raise a chain's worst slew above its own
 # before the trim or 50 ps. If the trim leaves the worst hold slack below
 # the smaller of its value before and ECO_CLOCK_VT_HOLD ps (default 3), it
 # is undone.
@@ -81,8 +81,26 @@ proc trim_spreads {} {
   return [list [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
     [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
 }
+# The larger spread, plus half the pins' mean distance below the latest pin
+# at each corner, summed over both corners: with two pins tied earliest,
+# slowing one of them leaves the spread as it is, and run 029's trim stopped
+# there at 14.7 ps at SS and 14.9 ps at FF, the far partition 14.7 ps late
+# and two others tied at 190.1 and 190.2 ps. The second term lets the trim
+# take such a step. On run 029's ECO database the trim now ends at 1.2 ps at
+# SS and 13.2 ps at FF (the chains' threshold flavours are used up at FF).
 proc trim_cost {} {
-  return [tcl::mathfunc::max {*}[trim_spreads]]
+  set gaps 0.0
+  foreach kind {arrival_max_rise arrival_min_rise} {
+    set times {}
+    dict for {name chain} $::trim_chains {
+      lappend times [get_property [lindex $chain 0] $kind]
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    foreach time $times {
+      set gaps [expr {$gaps + ($latest - $time) / [llength $times]}]
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}[trim_spreads]] + 0.5 * $gaps}]
 }
 proc trim_chain_slew {chain} {
   lassign $chain pin buffers
@@ -139,7 +157,7 @@ while {$swaps < 40} {
   if {$best_buffer eq ""} {
     break
   }
-  puts [format "ECO clock trim: %s %s to %s, larger spread %.1f to %.1f ps" [$best_buffer getName] \
+  puts [format "ECO clock trim: %s %s to %s, cost %.1f to %.1f ps" [$best_buffer getName] \
     [[$best_buffer getMaster] getName] $best_master $cost $best_cost]
   $best_buffer swapMaster [$trim_db findMaster $best_master]
   set cost $best_cost
