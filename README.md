@@ -13,7 +13,7 @@ block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 
 ![lemhi_dpd floorplan](doc/images/lemhi_dpd_map.png)
 
-The block as routed in run 028 (05aa992), drawn from its final DEF by `make layout-map`
+The block as routed in run 029 (2810940), drawn from its final DEF by `make layout-map`
 (`scripts/layout_map.py`): the four partitions along the south edge, the
 table store upright at the west end, the actuator capture, accumulator and
 observation capture SRAMs along the north edge, and the `clk_core` gate
@@ -28,53 +28,54 @@ all twelve runs, against 0.98 and 1.97 before), with a realignment flag, a
 read offset and a neighbour lag-search pass to restore the alignment after a
 reset.
 
-The latest runs are run 027, `make signoff` from a clean clone of fe2ee63
-(far taps of the top with launches of their own; its top rebuilt from the
-threshold stage on a293a89, whose tap trim handles regions of several
-taps), and run 028, the top's ECO and the stages after it again on a copy
-of run 027's routed top at 05aa992 (the buffer that feeds a split clock
-leaf is sized up), with its signoff run and own checks at b66cbe1. The
-partition is signed off within run 027: SIGNOFF PASS with 27 checks (setup
-+3.3 ps at SS, hold +7.6 ps at FF). Run 027's top is the first whole top of
-the current RTL: SIGNOFF FAIL, 25 checks passed (DRC, LVS, IR at 1.066% and
-0.963% against 2%, clock slew, equivalence with the synthesized netlist,
-gate-level simulation and mutants among them), and rtl, slack, clocks and
-record failed. Run 028's top meets setup and hold on its final extraction
-(+15.4 ps at SS, hold +3.0 ps at SS and +4.2 ps at FF). What stays open at
-the top:
-- clocks: the ungated `clk_core` tap's far leaves put the lane 2 and lane 3
-  ingress registers at up to 436.9 ps (run 028) against a mean of about
-  324 ps, and signoff holds `clk_core` port registers within 44.4 ps of
-  their mean. The same leaves set the flat-timing misses (func SS setup
-  -9.2 ps, func FF hold -12.9 ps in run 028). The tree stage builds that
-  tap as one tree from the gate cluster, unlike the gated regions, whose
-  far leaf groups get taps of their own;
-- rtl: signoff's RTL-to-netlist check leaves 24 RTL registers unpaired,
-  among them enumerated state registers, and so does not prove one output,
-  257 register next states and 60 SRAM inputs; the cause is not found
-  (run 027's record);
-- routing: run 028's ECO reroute left two M6 spacing markers beside the far
-  partition's launch net (run 028's record);
+The latest whole run is run 029, `make signoff` from a clean clone of
+2810940 (the top synthesized flat, its state machines kept as coded, and the
+ungated `clk_core` registers on leaf groups with taps of their own). The
+partition is signed off within it: SIGNOFF PASS with 27 checks (setup
++3.3 ps at SS, hold +7.6 ps at FF, the same final netlist as runs 027 and
+028). The top gave SIGNOFF FAIL with 23 checks passing (DRC, LVS, IR at
+1.07%, clock slew, equivalence, gate-level simulation and mutants among
+them); signoff's rtl check, routing and the `clk_core` port-register skew
+passed their measurement for the first time and failed only on their stale
+pending rows, which are now removed. What stays open at the top:
+- slack: setup -1.04 ps at SS on ten endpoints of the estimator's conjugate
+  multiplier after the threshold stage (`lemhi_dpd:slack`); hold +3.1 ps.
+  The threshold stage now also swaps a path's launch register (-0.77 ps on
+  run 029's ECO database), and the ECO's repair round now keeps the
+  extracted wires of the nets it leaves alone;
+- crossings: the ingress count's Gray-code entry did not name the top bit
+  that flat synthesis merges with `count_q[5]`; with the entry mended the
+  check passes on run 029 (13 of 13 items);
 - record: the recorded figures are run 017's, and a recording run waits
   for the rest to pass.
+
+The project's own checks on run 029: scan shift, power ratio, SLVT share,
+four-state, latency, hand-off and the IR checks pass; the clock plan fails
+on the partition pins (14.5 ps apart at SS, 17.7 ps at FF, against 10 ps);
+flat timing read -21.5 ps at func SS because it counted the transmit
+budgets from the mean over the partitions' registers as well (now the top
+registers' mean, as sign-off counts it: -1.0 ps on run 029, the multiplier
+path); the hand-off comparison fails on the views' `clk_core` latest
+insertion (184.3 ps against 374.5 ps at SS, now taken from the database);
+utilization misses as listed.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same as runs 023 and 024 | 027, fe2ee63; 024 |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 027, fe2ee63; 024, bbc2265 |
-| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +15.4 ps, hold +3.0 ps at SS and +4.2 ps at FF (func); run 027: setup -14.3 ps at the lane 2 ingress behind a split leaf fed by a BUFx2 | 028, 05aa992; 027, a293a89 |
-| routed top and its whole signoff run | SIGNOFF PASS | run 027: SIGNOFF FAIL, 25 checks pass, rtl, slack, clocks (port registers 174.3 ps from their mean against 44.4 ps) and record fail; run 028: SIGNOFF FAIL, 25 checks pass and slack with them; rtl, routing (two M6 spacing markers left by the ECO's reroute beside the far partition's launch net), clocks (113.0 ps against 44.4 ps) and record fail | 027, a293a89; 028, b66cbe1 |
-| `make signoff` from a clean checkout | every step passes | run 027 (fe2ee63, top from a293a89): partition SIGNOFF PASS; top SIGNOFF FAIL (rtl, slack, clocks, record); own checks: flat timing and clock plan stopped on a constraint variable (mended in b66cbe1), utilization misses as listed, the other eight pass | 027 |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same final netlist as runs 027 and 028 | 029, 2810940 |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 029, 2810940; 027, fe2ee63 |
+| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup -1.04 ps (func, ten multiplier endpoints), hold +3.1 ps at FF and +11.7 ps at SS; run 028 (hierarchical top synthesis): +15.4 ps, +3.0 ps | 029, 2810940; 028, 05aa992 |
+| routed top and its whole signoff run | SIGNOFF PASS | run 029: SIGNOFF FAIL, 23 checks pass; crossings (an entry short of the merged Gray top bit, mended: 13 of 13 on run 029), slack (-1.04 ps) and record fail; rtl, routing and clocks pass their measurement and failed on stale pending rows, now removed | 029, 2810940; fe0b219 |
+| `make signoff` from a clean checkout | every step passes | run 029 (2810940): partition SIGNOFF PASS; top SIGNOFF FAIL (crossings, slack, record); own checks: clock plan (partition pins), flat timing (budget reference, mended), hand-off comparison (`clk_core` latest insertion in the views, mended) and utilization fail, the other eight pass | 029 |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 176.6 to 190.6 ps at SS (14.0 ps apart), clock-tree stage on global route; 193.2 to 198.6 ps on the final extraction after the threshold stage's trim (run 028) | 027, fe2ee63; 028 |
-| top `clk_core` flops | 285 to 350 ps (limit 350) | 285.7 to 436.9 ps at SS on the final extraction: the ungated tap's far leaves (lane 2 and 3 ingress) late, the estimator's taps 347 to 364 ps after the trim; run 024: 289.8 to 364.9 ps at global route | 028, 05aa992; 024 |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim; the tree stage put them at 181.8 to 192.1 ps | `make clock-plan` in run 029, 2810940 |
+| top `clk_core` flops | 285 to 350 ps (limit 350) | 297.2 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF); run 028: 285.7 to 436.9 ps | `make clock-plan` in run 029, 2810940 |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 162.2 to 183.6 ps, 21.5 ps (SS, in the top) | `make clock-plan` on run 017, 4601afe |
-| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 90.1 ps (missed; 81.7 ps at FF), 60.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
-| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 165.8 ps, 5.9 ps (SS) | `make clock-plan` on run 017, 4601afe |
-| `clk_axi` flops against their `clk_core` partners | within 80 ps | 22.8 ps at SS, 17.8 ps at FF over 384 register pairs | `make clock-plan` on run 017, 4601afe |
+| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 37.6 ps, 83.4 ps at SS; 47.5 ps, 74.4 ps at FF | `make clock-plan` in run 029, 2810940 |
+| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 154.1 ps, 17.8 ps (SS) | `make clock-plan` in run 029, 2810940 |
+| `clk_axi` flops against their `clk_core` partners | within 80 ps | 6.8 ps at SS, 19.9 ps at FF | `make clock-plan` in run 029, 2810940 |
 | converter underruns on the workload | 0 | 0 | 017, 4601afe |
 | dropped samples on the workload | 0 | 0 | 017, 4601afe |
 | estimator cycles per sample | at most 9 | 9.000 | 017, 4601afe |
@@ -82,17 +83,17 @@ the top:
 | crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 017, 4601afe |
 | idle ratio per region on the workload | reported | branches 0.254 each, estimator 0.186, capture 0.186, loader 0.185 (`doc/clock_plan.rst`) | `make clock-plan` on run 017, 4601afe |
 | partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,800 synthesized, 62,990 routed at `TABLE_DEPTH` 16 | 020, ce6b2ca |
-| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 39,750 routed, with 428 partition input buffers (29,379 at synthesis), before the FIFO change | 017, 4601afe |
+| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 26,914 synthesized (flat), 36,448 routed | 029, 2810940 |
 | partition utilization | 58% | 63.5% routed | signoff on run 020, ce6b2ca |
-| top utilization | 52% | 36.5% routed (missed) | `make utilization` on run 017, 4601afe |
+| top utilization | 52% | 35.7% routed (missed) | `make utilization` in run 029, 2810940 |
 | outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 431.6 x 205.2 um (88,558 um2, 2.10:1), partitions 81.4 x 150.7 um (12,269 um2) | 020, ce6b2ca |
-| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083), top 12.9% (5,290 of 41,039), both routed | `make slvt-share` in run 027, a293a89 |
-| uplink power over full load | at most 15% | 11.5% (16.86 of 146.26 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 027, a293a89 |
+| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083, run 027), top 7.7% (2,815 of 36,448), both routed | `make slvt-share` in run 029, 2810940 |
+| uplink power over full load | at most 15% | 10.9% (15.79 of 145.12 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 029, 2810940 |
 | static IR drop, partition share | 1% | 0.291% (signoff) | 020, ce6b2ca |
-| static IR drop, top share | 2% | signoff's ir check VDD 1.066%, VSS 0.963% on the routed top of the current RTL; spread analysis 0.977% and 0.783% | 027, a293a89 |
-| flat timing across the hierarchy | 0 ps in every mode and corner | run 028: func SS setup -9.2 ps and func FF hold -12.9 ps (lane ingress and a reset synchronizer on the ungated tap's far leaves), func TT hold -1.1 ps; shift meets at every corner | `make flat-timing` in run 028, b66cbe1 |
+| static IR drop, top share | 2% | signoff's ir check 1.07% on the routed top (run 029); run 027: VDD 1.066%, VSS 0.963%, spread analysis 0.977% and 0.783% | 029, 2810940; 027 |
+| flat timing across the hierarchy | 0 ps in every mode and corner | run 029: func SS setup -21.5 ps with the transmit budgets counted from the mean over every register, partitions included; counted from the top registers' mean as sign-off counts them, func SS setup -1.0 ps (the multiplier path), hold +2.9 ps, shift SS meets | `make flat-timing` in run 029, 2810940; func and shift SS again with f2aae8f |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 017, 4601afe |
-| scan shift through every chain | all pass | chains 0 to 10 pass on the final netlists of both levels (3,780 and 52 flops in each partition's chains) | `make scan-shift` in run 028, b66cbe1 |
+| scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 029, 2810940 |
 | RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 017, 4601afe |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (the four survivors are those of run 003) | 017, 4601afe |
 
@@ -123,42 +124,35 @@ Closed:
   a clean clone in 828 s at fe2ee63 and in 1065 s at b66cbe1 beside two
   layout runs;
 - the partition signed off within `make signoff` from a clean clone (runs
-  024 and 027: SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold +7.6 ps
-  at FF);
-- the clock slew repair at both levels and the final stage's TT slew gate
-  (run 027's top: 44.6 ps at TT against 60 ps in its signoff run);
+  024, 027 and 029: SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold
+  +7.6 ps at FF);
+- the clock slew repair at both levels and the final stage's TT slew gate;
 - signoff's ir check at the top on a routed top of the current RTL, with
-  the grid reinforced over the partitions' middles (run 027: 1.066% and
-  0.963% against 2%);
-- the top's setup and hold on its final extraction (run 028: +15.4 ps at
-  SS, hold +3.0 ps at SS and +4.2 ps at FF), short of the 20 ps setup
-  margin that the threshold stage aims for;
+  the grid reinforced over the partitions' middles (run 029: 1.07% against
+  2%);
+- signoff's rtl check, routing and `clk_core` port-register skew at the top
+  (run 029: the flat top netlist pairs every register; no routing marker;
+  the ungated registers on leaf-group taps, 297.2 to 334.8 ps at SS);
 - the uplink power on the TDD workload whose uplink slot carries a table
-  load, an estimation pass and host accesses: 11.5% on routed netlists of
-  the current RTL (run 027, an estimate);
+  load, an estimation pass and host accesses: 10.9% on routed netlists of
+  the current RTL (run 029, an estimate);
 - the hand-off set and the integration notes, with the views compared with
-  the routed database at each corner (`make handoff-compare`, run 027: 234
-  arcs within 1 ps);
+  the routed database at each corner (`make handoff-compare`);
 - the project's own checks, each with a fault case.
 
 Open (each in `signoff/pending` or below, with its figure):
-- the top's clock budget and port-register skew (`clock-budget-top`): the
-  ungated `clk_core` tap is built as one tree from the gate cluster, and its
-  far leaves put the lane 2 and lane 3 ingress registers at up to 436.9 ps
-  against a mean of about 324 ps (run 028), so signoff's clocks check (port
-  registers within 44.4 ps of their mean) and flat timing (func SS setup
-  -9.2 ps, func FF hold -12.9 ps) fail there; the gated regions' far leaf
-  groups already get taps of their own, and the ungated tap needs the same;
-- signoff's rtl check at the top (`rtl-equivalence-top`): 24 RTL registers
-  are not paired with the netlist's, and the points behind them are not
-  proved; cause not found;
-- the top's routing in run 028: two M6 spacing markers that the ECO's
-  reroute left beside the far partition's launch net (`lemhi_dpd:routing`);
+- the top's setup on its final extraction (`lemhi_dpd:slack`): -1.04 ps at
+  SS on ten endpoints of the estimator's conjugate multiplier (run 029);
+- the partition pins' spread at the top (`clock-budget-top`): 14.5 ps at SS
+  and 17.7 ps at FF against 10 ps (run 029), the far partition's trunk
+  about 12 ps late from the tree stage on;
+- the views' `clk_core` latest insertion (`handoff-views-clock-latency`):
+  184.3 ps against 374.5 ps in the database at SS (run 029), now set from
+  the database by the abstract stage, not yet seen in a whole run;
 - the top's signoff record, which waits for a run that passes every other
   check;
-- the block's timing views give the `clk_dacN` ports no clock insertion
-  (`handoff-views-clk-dac`);
-- the top's utilization (36% against 52%), set by the outline's two floors.
+- the top's utilization (35.7% against 52%), set by the outline's two
+  floors.
 
 ## Using the repository
 
