@@ -11,12 +11,19 @@
 # Delay moves about twice as far at SS as at FF on a gate and less on a
 # wire, so the chains, which differ in their mix of gates and wire, can
 # bring both corners together. Each step takes the one swap that most
-# lowers the cost below (chiefly the larger of the two spreads), the slow
-# corner read as the latest arrival and the fast one as the earliest, and
-# the steps end when no swap gains 0.2 ps. A swap may not raise a chain's worst slew above its own
+# lowers the larger of the two spreads, the slow corner read as the latest
+# arrival and the fast one as the earliest, and the steps end when no swap
+# gains 0.2 ps. A swap may not raise a chain's worst slew above its own
 # before the trim or 50 ps. If the trim leaves the worst hold slack below
 # the smaller of its value before and ECO_CLOCK_VT_HOLD ps (default 3), it
 # is undone.
+#
+# A cost that also counted each pin's distance below the latest pin (so
+# that slowing one of two pins tied earliest counts as a step) was tried in
+# run 030 (run 029's routed top from its ECO on): the pins came 2.1 ps apart
+# at SS but 15.8 ps at FF, where the chains' flavours run out, and the near
+# partitions' pins, about 13 ps later, cost flat timing 3.2 ps of hold on a
+# scan input into u_branch1 (-3.2 ps at func SS). It is not used.
 
 set trim_hold [expr {[info exists ::env(ECO_CLOCK_VT_HOLD)] ? $::env(ECO_CLOCK_VT_HOLD) : 3.0}]
 set trim_db [ord::get_db]
@@ -81,26 +88,8 @@ proc trim_spreads {} {
   return [list [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
     [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
 }
-# The larger spread, plus half the pins' mean distance below the latest pin
-# at each corner, summed over both corners: with two pins tied earliest,
-# slowing one of them leaves the spread as it is, and run 029's trim stopped
-# there at 14.7 ps at SS and 14.9 ps at FF, the far partition 14.7 ps late
-# and two others tied at 190.1 and 190.2 ps. The second term lets the trim
-# take such a step. On run 029's ECO database the trim now ends at 1.2 ps at
-# SS and 13.2 ps at FF (the chains' threshold flavours are used up at FF).
 proc trim_cost {} {
-  set gaps 0.0
-  foreach kind {arrival_max_rise arrival_min_rise} {
-    set times {}
-    dict for {name chain} $::trim_chains {
-      lappend times [get_property [lindex $chain 0] $kind]
-    }
-    set latest [tcl::mathfunc::max {*}$times]
-    foreach time $times {
-      set gaps [expr {$gaps + ($latest - $time) / [llength $times]}]
-    }
-  }
-  return [expr {[tcl::mathfunc::max {*}[trim_spreads]] + 0.5 * $gaps}]
+  return [tcl::mathfunc::max {*}[trim_spreads]]
 }
 proc trim_chain_slew {chain} {
   lassign $chain pin buffers
@@ -157,7 +146,7 @@ while {$swaps < 40} {
   if {$best_buffer eq ""} {
     break
   }
-  puts [format "ECO clock trim: %s %s to %s, cost %.1f to %.1f ps" [$best_buffer getName] \
+  puts [format "ECO clock trim: %s %s to %s, larger spread %.1f to %.1f ps" [$best_buffer getName] \
     [[$best_buffer getMaster] getName] $best_master $cost $best_cost]
   $best_buffer swapMaster [$trim_db findMaster $best_master]
   set cost $best_cost
