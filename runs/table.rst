@@ -487,3 +487,13 @@ standard-cell area in um2.
      -
      - 0
      - 4,130
+   * - 030
+     - 531b5ad
+     - lemhi_dpd
+     - run 029's top from its ECO stage on (wide-rule nets rerouted with the changed nets, launch registers in the threshold stage's swaps, pin trim with a tie-breaking cost); final stage, extracted; SIGNOFF FAIL, 27 passed, slack failing only on its pending row; flat timing hold -3.2 ps from the trim (trim put back in 2e7c548)
+     - +4.6
+     - 0
+     - +3.1
+     -
+     - 0
+     - 4,130
