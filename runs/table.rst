@@ -497,3 +497,13 @@ standard-cell area in um2.
      -
      - 0
      - 4,130
+   * - 031
+     - 98047c1
+     - lemhi_dpd
+     - run 030's top from its threshold stage on (trim as before 531b5ad); final stage, extracted; SIGNOFF OPEN, 28 passed, only the record open; flat timing passes
+     - +4.6
+     - 0
+     - +3.1
+     -
+     - 0
+     - 4,130

@@ -28,36 +28,29 @@ all twelve runs, against 0.98 and 1.97 before), with a realignment flag, a
 read offset and a neighbour lag-search pass to restore the alignment after a
 reset.
 
-The latest whole run is run 029, `make signoff` from a clean clone of
-2810940 (the top synthesized flat, its state machines kept as coded, and the
-ungated `clk_core` registers on leaf groups with taps of their own). The
-partition is signed off within it: SIGNOFF PASS with 27 checks (setup
-+3.3 ps at SS, hold +7.6 ps at FF, the same final netlist as runs 027 and
-028). The top gave SIGNOFF FAIL with 23 checks passing (DRC, LVS, IR at
-1.07%, clock slew, equivalence, gate-level simulation and mutants among
-them); signoff's rtl check, routing and the `clk_core` port-register skew
-passed their measurement for the first time and failed only on their stale
-pending rows, which are now removed. What stays open at the top:
-- slack: setup -1.04 ps at SS on ten endpoints of the estimator's conjugate
-  multiplier after the threshold stage (`lemhi_dpd:slack`); hold +3.1 ps.
-  The threshold stage now also swaps a path's launch register (-0.77 ps on
-  run 029's ECO database), and the ECO's repair round now keeps the
-  extracted wires of the nets it leaves alone;
-- crossings: the ingress count's Gray-code entry did not name the top bit
-  that flat synthesis merges with `count_q[5]`; with the entry mended the
-  check passes on run 029 (13 of 13 items);
-- record: the recorded figures are run 017's, and a recording run waits
-  for the rest to pass.
+The latest clean-clone run is run 029, `make signoff` from a clean clone of
+2810940: the partition is signed off within it (SIGNOFF PASS, 27 checks,
+setup +3.3 ps at SS, hold +7.6 ps at FF, the same final netlist as runs 027
+and 028), and its top gave SIGNOFF FAIL (crossings, slack at -1.04 ps and
+record). Runs 030 and 031 built run 029's top again from its ECO stage and
+from its threshold stage on, at 531b5ad and 98047c1: the ECO reroutes the
+wide-rule nets with the changed nets, the threshold stage also swaps a
+setup path's launch register, and the crossing entry names the merged Gray
+bit. **Run 031's top gives SIGNOFF OPEN: 28 checks pass (slack at +4.64 ps
+setup and +3.09 ps hold, DRC, LVS, routing, rtl, crossings, clocks, IR,
+equivalence, gate-level simulation and mutants among them) and only the
+record is open**, because the recorded figures are run 017's. Flat timing
+passes in every mode and corner. Run 031 is not a clean-clone run.
 
-The project's own checks on run 029: scan shift, power ratio, SLVT share,
-four-state, latency, hand-off and the IR checks pass; the clock plan fails
-on the partition pins (14.5 ps apart at SS, 17.7 ps at FF, against 10 ps);
-flat timing read -21.5 ps at func SS because it counted the transmit
-budgets from the mean over the partitions' registers as well (now the top
-registers' mean, as sign-off counts it: -1.0 ps on run 029, the multiplier
-path); the hand-off comparison fails on the views' `clk_core` latest
-insertion (184.3 ps against 374.5 ps at SS, now taken from the database);
-utilization misses as listed.
+Open:
+- the record: `signoff run --record` on run 031 renews the top's figures
+  (see runs/), and a `make signoff` from a clean checkout of the commit that
+  holds them must then pass at both levels before release 1.0 is named;
+- the clock plan's partition pin spread (`clock-budget-top`): 14.5 ps at
+  SS and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
+  about 12 ps late from the tree stage on;
+- the top's utilization (35.7% against 52%), set by the outline's two
+  floors (`utilization-top`).
 
 ## Targets and results
 
@@ -65,12 +58,12 @@ utilization misses as listed.
 |---|---|---|---|
 | routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same final netlist as runs 027 and 028 | 029, 2810940 |
 | whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 029, 2810940; 027, fe2ee63 |
-| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup -1.04 ps (func, ten multiplier endpoints), hold +3.1 ps at FF and +11.7 ps at SS; run 028 (hierarchical top synthesis): +15.4 ps, +3.0 ps | 029, 2810940; 028, 05aa992 |
-| routed top and its whole signoff run | SIGNOFF PASS | run 029: SIGNOFF FAIL, 23 checks pass; crossings (an entry short of the merged Gray top bit, mended: 13 of 13 on run 029), slack (-1.04 ps) and record fail; rtl, routing and clocks pass their measurement and failed on stale pending rows, now removed | 029, 2810940; fe0b219 |
+| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +4.64 ps (func, the multiplier's `re_im_high[15]`), hold +3.09 ps at FF (run 031); run 029 (clean clone): setup -1.04 ps | 031, 98047c1; 029, 2810940 |
+| routed top and its whole signoff run | SIGNOFF PASS | run 031: SIGNOFF OPEN, 28 checks pass, only the record open (run 017's figures); run 029 (clean clone): SIGNOFF FAIL, 23 pass, crossings, slack and record fail | 031, 98047c1; 029, 2810940 |
 | `make signoff` from a clean checkout | every step passes | run 029 (2810940): partition SIGNOFF PASS; top SIGNOFF FAIL (crossings, slack, record); own checks: clock plan (partition pins), flat timing (budget reference, mended), hand-off comparison (`clk_core` latest insertion in the views, mended) and utilization fail, the other eight pass | 029 |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim; the tree stage put them at 181.8 to 192.1 ps | `make clock-plan` in run 029, 2810940 |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim (missed); the tree stage put them at 181.8 to 192.1 ps | `make clock-plan` in runs 029 and 031 |
 | top `clk_core` flops | 285 to 350 ps (limit 350) | 297.2 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF); run 028: 285.7 to 436.9 ps | `make clock-plan` in run 029, 2810940 |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 162.2 to 183.6 ps, 21.5 ps (SS, in the top) | `make clock-plan` on run 017, 4601afe |
 | `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 37.6 ps, 83.4 ps at SS; 47.5 ps, 74.4 ps at FF | `make clock-plan` in run 029, 2810940 |
@@ -87,11 +80,11 @@ utilization misses as listed.
 | partition utilization | 58% | 63.5% routed | signoff on run 020, ce6b2ca |
 | top utilization | 52% | 35.7% routed (missed) | `make utilization` in run 029, 2810940 |
 | outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 431.6 x 205.2 um (88,558 um2, 2.10:1), partitions 81.4 x 150.7 um (12,269 um2) | 020, ce6b2ca |
-| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083, run 027), top 7.7% (2,815 of 36,448), both routed | `make slvt-share` in run 029, 2810940 |
+| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083, run 027), top 7.6% (2,760 of 36,448), both routed | `make slvt-share` in run 031, 98047c1 |
 | uplink power over full load | at most 15% | 10.9% (15.79 of 145.12 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 029, 2810940 |
 | static IR drop, partition share | 1% | 0.291% (signoff) | 020, ce6b2ca |
 | static IR drop, top share | 2% | signoff's ir check 1.07% on the routed top (run 029); run 027: VDD 1.066%, VSS 0.963%, spread analysis 0.977% and 0.783% | 029, 2810940; 027 |
-| flat timing across the hierarchy | 0 ps in every mode and corner | run 029: func SS setup -21.5 ps with the transmit budgets counted from the mean over every register, partitions included; counted from the top registers' mean as sign-off counts them, func SS setup -1.0 ps (the multiplier path), hold +2.9 ps, shift SS meets | `make flat-timing` in run 029, 2810940; func and shift SS again with f2aae8f |
+| flat timing across the hierarchy | 0 ps in every mode and corner | passes in both modes at SS, TT and FF; func SS setup +4.6 ps, hold +2.8 ps (run 031); run 029: func SS setup -21.5 ps with the transmit budgets counted from the mean over every register, partitions included | `make flat-timing` in run 031, 98047c1; 029 |
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 017, 4601afe |
 | scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 029, 2810940 |
 | RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 017, 4601afe |
@@ -137,20 +130,18 @@ Closed:
   load, an estimation pass and host accesses: 10.9% on routed netlists of
   the current RTL (run 029, an estimate);
 - the hand-off set and the integration notes, with the views compared with
-  the routed database at each corner (`make handoff-compare`);
+  the routed database at each corner (`make handoff-compare`, run 031: 234
+  arcs within 1 ps, `clk_core` insertion included);
+- the top's setup and hold (run 031: +4.64 ps and +3.09 ps) and flat timing
+  in every mode and corner;
 - the project's own checks, each with a fault case.
 
 Open (each in `signoff/pending` or below, with its figure):
-- the top's setup on its final extraction (`lemhi_dpd:slack`): -1.04 ps at
-  SS on ten endpoints of the estimator's conjugate multiplier (run 029);
+- the top's signoff record, renewed by `signoff run --record` on run 031;
+  a clean-checkout `make signoff` must confirm it;
 - the partition pins' spread at the top (`clock-budget-top`): 14.5 ps at SS
-  and 17.7 ps at FF against 10 ps (run 029), the far partition's trunk
+  and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
   about 12 ps late from the tree stage on;
-- the views' `clk_core` latest insertion (`handoff-views-clock-latency`):
-  184.3 ps against 374.5 ps in the database at SS (run 029), now set from
-  the database by the abstract stage, not yet seen in a whole run;
-- the top's signoff record, which waits for a run that passes every other
-  check;
 - the top's utilization (35.7% against 52%), set by the outline's two
   floors.
 
