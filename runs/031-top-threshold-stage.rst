@@ -54,3 +54,23 @@ pass. Two fail, both listed in ``signoff/pending``:
 
 ``make clock-plan-doc`` and ``make handoff-doc`` wrote the clock plan and
 the integration notes' tables from this run's figures.
+
+Recording run
+-------------
+
+With the record's pending row removed (b15695b), ``signoff run
+signoff/lemhi_dpd.toml -j 8 --record`` ran on run 031's build from 19:16 to
+19:49 UTC and renewed the top's rows of ``runs/signoff.csv`` (the bench's
+TDD windows and latency spread of the time-indexed FIFO, the three FIFO
+timing figures, cell and core area, power, slack, exceptions):
+
+::
+
+   SIGNOFF PASS lemhi_dpd: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults, record
+
+This is a pass of the top on an incremental build, with the record not
+judged in the run that writes it. Release 1.0 still needs ``make signoff``
+from a clean checkout of the commit that holds these figures, passing at
+both levels with the record judged, and ``signoff run --release`` on each
+level.

@@ -43,9 +43,11 @@ record is open**, because the recorded figures are run 017's. Flat timing
 passes in every mode and corner. Run 031 is not a clean-clone run.
 
 Open:
-- the record: `signoff run --record` on run 031 renews the top's figures
-  (see runs/), and a `make signoff` from a clean checkout of the commit that
-  holds them must then pass at both levels before release 1.0 is named;
+- the record: `signoff run --record` on run 031 renewed the top's figures
+  in `runs/signoff.csv` and gave SIGNOFF PASS lemhi_dpd (28 checks, the
+  record not judged in the run that writes it); a `make signoff` from a
+  clean checkout of this commit must pass at both levels, and `signoff run
+  --release` on each level, before release 1.0 is named;
 - the clock plan's partition pin spread (`clock-budget-top`): 14.5 ps at
   SS and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
   about 12 ps late from the tree stage on;
@@ -137,8 +139,9 @@ Closed:
 - the project's own checks, each with a fault case.
 
 Open (each in `signoff/pending` or below, with its figure):
-- the top's signoff record, renewed by `signoff run --record` on run 031;
-  a clean-checkout `make signoff` must confirm it;
+- the top's signoff record, renewed by `signoff run --record` on run 031
+  (SIGNOFF PASS in that run); a clean-checkout `make signoff` must confirm
+  it;
 - the partition pins' spread at the top (`clock-budget-top`): 14.5 ps at SS
   and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
   about 12 ps late from the tree stage on;
