@@ -116,8 +116,7 @@ Closed:
   reference model and a twelve-run testbench, whose latency spread between
   downlink runs is 0.00 in every run; CI (lock, design, bench, coverage,
   mutants, the flow through global placement and the early checks) passes in
-  a clean clone in 828 s at fe2ee63 and in 1065 s at b66cbe1 beside two
-  layout runs;
+  a clean clone in 982 s at 8681cf1;
 - the partition signed off within `make signoff` from a clean clone (runs
   024, 027 and 029: SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold
   +7.6 ps at FF);
