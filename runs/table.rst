@@ -507,3 +507,23 @@ standard-cell area in um2.
      -
      - 0
      - 4,130
+   * - 033
+     - 3b25d52
+     - dpd_branch
+     - ``make signoff`` from a clean clone on a new machine: final stage, extracted, SS / FF; SIGNOFF PASS, 28 passed, and ``signoff run --release`` SIGNOFF PASS (release 1.0)
+     - +3.3
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 7,351
+   * - 033
+     - 3b25d52
+     - lemhi_dpd
+     - ``make signoff`` from a clean clone on a new machine: final stage, extracted; global route -63.9; SIGNOFF PASS, 30 passed, and ``signoff run --release`` SIGNOFF PASS (release 1.0); own checks 14 pass, clock plan and utilization fail as listed
+     - +4.6
+     - 0
+     - +3.1
+     -
+     - 0
+     - 4,130
