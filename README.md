@@ -11,86 +11,91 @@ controller that stops seven `clk_core` clock regions in uplink slots. The
 block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 `clk_dac3` and `clk_orx`.
 
+**Release 1.0 is the build of commit 3b25d52 in run 033.** `make signoff`
+from a clean clone of that commit, on a new machine with an empty build
+folder, gave **SIGNOFF PASS at both levels** (`dpd_branch`: 28 checks;
+`lemhi_dpd`: 30 checks, the record judged at both), and `signoff run
+--release` on each level of the same build gave SIGNOFF PASS as well. Later
+commits change only documents, the run records and the pending list's own
+rows. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
+asap7 platform of OpenROAD-flow-scripts; its record is in `runs/`
+(run 033), and the hand-off set is what `make handoff` collects from that
+build (see Hand-off below and `doc/integration.rst`).
+
+What release 1.0 does not meet, each listed in `signoff/pending` with its
+figure, cause and the attempts behind it:
+- the clock plan's partition pin spread (`clock-budget-top`): 14.5 ps at
+  SS and 17.7 ps at FF against 10 ps (run 033), the far partition's trunk
+  about 12 ps late from the tree stage on; `make clock-plan` fails on it;
+- the top's utilization (`utilization-top`): 35.7% against 52%, set by the
+  outline's two floors; `make utilization` fails on it;
+- the threshold stage's setup margin at the top (`setup-margin-top`):
+  +4.64 ps against its 20 ps goal; signoff's slack check (0 ps) passes.
+
+The bench also leaves five mutants of the top and two of the partition
+alive (within signoff's bars; listed under Known weaknesses below).
+
 ![lemhi_dpd floorplan](doc/images/lemhi_dpd_map.png)
 
-The block as routed in run 029 (2810940), drawn from its final DEF by `make layout-map`
-(`scripts/layout_map.py`): the four partitions along the south edge, the
-table store upright at the west end, the actuator capture, accumulator and
-observation capture SRAMs along the north edge, and the `clk_core` gate
-cluster under the clock root in the band between them.
+The block as routed in run 033 (3b25d52), drawn from its final DEF by
+`make layout-map` (`scripts/layout_map.py`): the four partitions along the
+south edge, the table store upright at the west end, the actuator capture,
+accumulator and observation capture SRAMs along the north edge, and the
+`clk_core` gate cluster under the clock root in the band between them.
 
-**The design is not signed off, and release 1.0 is not yet named.** The
-RTL changed after the freeze for review finding DR-16: each branch's
-converter FIFO is now indexed by time, so its latency from the transmit port
-to the converter is the same in every downlink run until a realignment
-(the testbench's spread between downlink runs is 0.00 converter cycles in
-all twelve runs, against 0.98 and 1.97 before), with a realignment flag, a
-read offset and a neighbour lag-search pass to restore the alignment after a
+![lemhi_dpd layout](doc/images/lemhi_dpd_final.png)
+
+The same block's hand-off GDS (run 033), every layer at once, drawn by
+`scripts/gds_png.py` (`klayout -zz -r scripts/gds_png.py -rd
+gds=build/handoff/lemhi_dpd.gds -rd png=doc/images/lemhi_dpd_final.png -rd
+width=1600`); at this scale the rows of cells and fill show as one colour,
+with the SRAMs' pins and the routing between them in the north band.
+
+The RTL changed after the freeze for review finding DR-16: each branch's
+converter FIFO is indexed by time, so its latency from the transmit port to
+the converter is the same in every downlink run until a realignment (the
+testbench's spread between downlink runs is 0.00 converter cycles in all
+twelve runs, against 0.98 and 1.97 before), with a realignment flag, a read
+offset and a neighbour lag-search pass to restore the alignment after a
 reset.
-
-The latest clean-clone run is run 029, `make signoff` from a clean clone of
-2810940: the partition is signed off within it (SIGNOFF PASS, 27 checks,
-setup +3.3 ps at SS, hold +7.6 ps at FF, the same final netlist as runs 027
-and 028), and its top gave SIGNOFF FAIL (crossings, slack at -1.04 ps and
-record). Runs 030 and 031 built run 029's top again from its ECO stage and
-from its threshold stage on, at 531b5ad and 98047c1: the ECO reroutes the
-wide-rule nets with the changed nets, the threshold stage also swaps a
-setup path's launch register, and the crossing entry names the merged Gray
-bit. **Run 031's top gives SIGNOFF OPEN: 28 checks pass (slack at +4.64 ps
-setup and +3.09 ps hold, DRC, LVS, routing, rtl, crossings, clocks, IR,
-equivalence, gate-level simulation and mutants among them) and only the
-record is open**, because the recorded figures are run 017's. Flat timing
-passes in every mode and corner. Run 031 is not a clean-clone run.
-
-Open:
-- the record: `signoff run --record` on run 031 renewed the top's figures
-  in `runs/signoff.csv` and gave SIGNOFF PASS lemhi_dpd (28 checks, the
-  record not judged in the run that writes it); a `make signoff` from a
-  clean checkout of this commit must pass at both levels, and `signoff run
-  --release` on each level, before release 1.0 is named;
-- the clock plan's partition pin spread (`clock-budget-top`): 14.5 ps at
-  SS and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
-  about 12 ps late from the tree stage on;
-- the top's utilization (35.7% against 52%), set by the outline's two
-  floors (`utilization-top`).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same final netlist as runs 027 and 028 | 029, 2810940 |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone | 029, 2810940; 027, fe2ee63 |
-| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +4.64 ps (func, the multiplier's `re_im_high[15]`), hold +3.09 ps at FF (run 031); run 029 (clean clone): setup -1.04 ps | 031, 98047c1; 029, 2810940 |
-| routed top and its whole signoff run | SIGNOFF PASS | run 031: SIGNOFF OPEN, 28 checks pass, only the record open (run 017's figures); run 029 (clean clone): SIGNOFF FAIL, 23 pass, crossings, slack and record fail | 031, 98047c1; 029, 2810940 |
-| `make signoff` from a clean checkout | every step passes | run 029 (2810940): partition SIGNOFF PASS; top SIGNOFF FAIL (crossings, slack, record); own checks: clock plan (partition pins), flat timing (budget reference, mended), hand-off comparison (`clk_core` latest insertion in the views, mended) and utilization fail, the other eight pass | 029 |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same final netlist as runs 027 to 031 | 033, 3b25d52 |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone, and with `signoff run --release` | 033, 3b25d52 |
+| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +4.64 ps (func, the estimator multiplier's `re_im_high[15]`), hold +3.09 ps at FF; the 20 ps margin is missed (`setup-margin-top`) | 033, 3b25d52 |
+| routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock, DRC, LVS, slack, clocks, crossings, rtl, equivalence, IR, gate simulation, mutants, levels and the record among them), within `make signoff` from a clean clone, and with `signoff run --release` | 033, 3b25d52 |
+| `make signoff` from a clean checkout | every step passes | 14 of 16 steps pass (both layouts, both signoff runs, scan shift, flat timing, power ratio, SLVT share, four-state, latency, hand-off, hand-off comparison, IR spread, IR split); the clock plan (partition pins) and utilization fail, both listed; 14,801 s at eight threads | 033, 3b25d52 |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim (missed); the tree stage put them at 181.8 to 192.1 ps | `make clock-plan` in runs 029 and 031 |
-| top `clk_core` flops | 285 to 350 ps (limit 350) | 297.2 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF); run 028: 285.7 to 436.9 ps | `make clock-plan` in run 029, 2810940 |
-| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 162.2 to 183.6 ps, 21.5 ps (SS, in the top) | `make clock-plan` on run 017, 4601afe |
-| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 37.6 ps, 83.4 ps at SS; 47.5 ps, 74.4 ps at FF | `make clock-plan` in run 029, 2810940 |
-| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 154.1 ps, 17.8 ps (SS) | `make clock-plan` in run 029, 2810940 |
-| `clk_axi` flops against their `clk_core` partners | within 80 ps | 6.8 ps at SS, 19.9 ps at FF | `make clock-plan` in run 029, 2810940 |
-| converter underruns on the workload | 0 | 0 | 017, 4601afe |
-| dropped samples on the workload | 0 | 0 | 017, 4601afe |
-| estimator cycles per sample | at most 9 | 9.000 | 017, 4601afe |
-| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency` in run 017, 4601afe |
-| crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 017, 4601afe |
-| idle ratio per region on the workload | reported | branches 0.254 each, estimator 0.186, capture 0.186, loader 0.185 (`doc/clock_plan.rst`) | `make clock-plan` on run 017, 4601afe |
-| partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,800 synthesized, 62,990 routed at `TABLE_DEPTH` 16 | 020, ce6b2ca |
-| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 26,914 synthesized (flat), 36,448 routed | 029, 2810940 |
-| partition utilization | 58% | 63.5% routed | signoff on run 020, ce6b2ca |
-| top utilization | 52% | 35.7% routed (missed) | `make utilization` in run 029, 2810940 |
-| outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 431.6 x 205.2 um (88,558 um2, 2.10:1), partitions 81.4 x 150.7 um (12,269 um2) | 020, ce6b2ca |
-| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083, run 027), top 7.6% (2,760 of 36,448), both routed | `make slvt-share` in run 031, 98047c1 |
-| uplink power over full load | at most 15% | 10.9% (15.79 of 145.12 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 029, 2810940 |
-| static IR drop, partition share | 1% | 0.291% (signoff) | 020, ce6b2ca |
-| static IR drop, top share | 2% | signoff's ir check 1.07% on the routed top (run 029); run 027: VDD 1.066%, VSS 0.963%, spread analysis 0.977% and 0.783% | 029, 2810940; 027 |
-| flat timing across the hierarchy | 0 ps in every mode and corner | passes in both modes at SS, TT and FF; func SS setup +4.6 ps, hold +2.8 ps (run 031); run 029: func SS setup -21.5 ps with the transmit budgets counted from the mean over every register, partitions included | `make flat-timing` in run 031, 98047c1; 029 |
-| control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 017, 4601afe |
-| scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 029, 2810940 |
-| RTL coverage, lines and branches | 90% at both levels | 98.4% of lines, 98.1% of branches (top); partition passes signoff's coverage | 017, 4601afe |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (the four survivors are those of run 003) | 017, 4601afe |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim (missed, `clock-budget-top`); the tree stage put them at 181.8 to 192.1 ps (run 029); the partition flops at 339.6 to 380.6 ps lie past their 375 ps budget (limit 595 ps) | `make clock-plan` in run 033, 3b25d52 |
+| top `clk_core` flops | 285 to 350 ps (limit 350) | 297.0 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF) | `make clock-plan` in run 033, 3b25d52 |
+| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 156.2 to 190.2 ps, 23.5 ps within each partition (SS, in the top) | `make clock-plan` in run 033, 3b25d52 |
+| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 37.7 ps, 83.5 ps at SS; 47.5 ps, 74.5 ps at FF | `make clock-plan` in run 033, 3b25d52 |
+| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 154.1 ps, 17.8 ps (SS) | `make clock-plan` in run 033, 3b25d52 |
+| `clk_axi` flops against their `clk_core` partners | within 80 ps | 6.8 ps at SS, 19.9 ps at FF | `make clock-plan` in run 033, 3b25d52 |
+| converter underruns on the workload | 0 | 0 | signoff's bench in run 033, 3b25d52 |
+| dropped samples on the workload | 0 | 0 | signoff's bench in run 033, 3b25d52 |
+| estimator cycles per sample | at most 9 | 9.000 | signoff's bench in run 033, 3b25d52 |
+| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency` in run 033, 3b25d52 |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 033, 3b25d52 |
+| idle ratio per region on the workload | reported | branches 0.327 each, estimator 0.061, capture 0.064, loader 0.259 on the workload whose uplink slot carries a table load, an estimation pass and host accesses (`doc/clock_plan.rst`) | `make clock-plan` in run 033, 3b25d52 |
+| partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,630 synthesized, 62,083 routed at `TABLE_DEPTH` 16 | 033, 3b25d52 |
+| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 26,914 synthesized (flat), 36,448 routed | 033, 3b25d52 |
+| partition utilization | 58% | 63.0% routed | signoff in run 033, 3b25d52 |
+| top utilization | 52% | 35.7% routed (missed, `utilization-top`) | `make utilization` in run 033, 3b25d52 |
+| outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 430.7 x 205.5 um (88,497 um2, 2.10:1), partitions 81.2 x 150.9 um (12,258 um2); both goals pass in signoff | 033, 3b25d52 |
+| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083), top 7.6% (2,760 of 36,448), both routed | `make slvt-share` in run 033, 3b25d52 |
+| uplink power over full load | at most 15% | 10.9% (15.79 of 145.12 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 033, 3b25d52 |
+| static IR drop, partition share | 1% | VDD 0.294%, VSS 0.296% (signoff) | 033, 3b25d52 |
+| static IR drop, top share | 2% | signoff's ir check VDD 1.066%, VSS 0.963%; the spread analysis 0.972% and 0.787%; with the partition's, 1.266% and 1.083% in all against 3% | 033, 3b25d52 |
+| flat timing across the hierarchy | 0 ps in every mode and corner | passes in both modes at SS, TT and FF; func SS setup +4.6 ps, hold +2.8 ps | `make flat-timing` in run 033, 3b25d52 |
+| control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 033, 3b25d52 |
+| scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 033, 3b25d52 |
+| RTL coverage, lines and branches | 90% at both levels | top 98.2% of lines, 98.1% of branches; partition 100% and 98.9% | signoff in run 033, 3b25d52 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (survivors under Known weaknesses) | signoff in run 033, 3b25d52 |
 
 Open items with their figures are listed in `signoff/pending`; the runs that
 decided something are recorded in `runs/`, and `runs/signoff.csv` holds the
@@ -117,35 +122,51 @@ Closed:
   downlink runs is 0.00 in every run; CI (lock, design, bench, coverage,
   mutants, the flow through global placement and the early checks) passes in
   a clean clone in 982 s at 8681cf1;
-- the partition signed off within `make signoff` from a clean clone (runs
-  024, 027 and 029: SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold
-  +7.6 ps at FF);
+- both levels signed off within `make signoff` from a clean clone of
+  3b25d52 and with `signoff run --release` on each (run 033): partition
+  SIGNOFF PASS, 28 checks, setup +3.3 ps at SS, hold +7.6 ps at FF; top
+  SIGNOFF PASS, 30 checks, setup +4.64 ps, hold +3.09 ps, the record judged
+  at both levels;
 - the clock slew repair at both levels and the final stage's TT slew gate;
-- signoff's ir check at the top on a routed top of the current RTL, with
-  the grid reinforced over the partitions' middles (run 029: 1.07% against
-  2%);
-- signoff's rtl check, routing and `clk_core` port-register skew at the top
-  (run 029: the flat top netlist pairs every register; no routing marker;
-  the ungated registers on leaf-group taps, 297.2 to 334.8 ps at SS);
+- signoff's ir check at the top, with the grid reinforced over the
+  partitions' middles (run 033: 1.066% against 2%);
 - the uplink power on the TDD workload whose uplink slot carries a table
-  load, an estimation pass and host accesses: 10.9% on routed netlists of
-  the current RTL (run 029, an estimate);
+  load, an estimation pass and host accesses: 10.9% on the routed netlists
+  of both levels (run 033, an estimate);
 - the hand-off set and the integration notes, with the views compared with
-  the routed database at each corner (`make handoff-compare`, run 031: 234
+  the routed database at each corner (`make handoff-compare`, run 033: 234
   arcs within 1 ps, `clk_core` insertion included);
-- the top's setup and hold (run 031: +4.64 ps and +3.09 ps) and flat timing
-  in every mode and corner;
+- flat timing of both levels in every mode and corner (run 033);
 - the project's own checks, each with a fault case.
 
-Open (each in `signoff/pending` or below, with its figure):
-- the top's signoff record, renewed by `signoff run --record` on run 031
-  (SIGNOFF PASS in that run); a clean-checkout `make signoff` must confirm
-  it;
+Open (each in `signoff/pending`, with its figure, cause and attempts):
 - the partition pins' spread at the top (`clock-budget-top`): 14.5 ps at SS
-  and 17.7 ps at FF against 10 ps (run 031), the far partition's trunk
-  about 12 ps late from the tree stage on;
-- the top's utilization (35.7% against 52%), set by the outline's two
-  floors.
+  and 17.7 ps at FF against 10 ps (run 033), the far partition's trunk
+  about 12 ps late from the tree stage on; the partitions' flops then lie
+  at up to 380.6 ps against their 375 ps budget (limit 595 ps);
+- the top's utilization (`utilization-top`): 35.7% against 52%, set by the
+  outline's two floors;
+- the threshold stage's setup margin at the top (`setup-margin-top`):
+  +4.64 ps against 20 ps, because the ECO's repair round loses about 55 ps
+  between its own estimate and the extracted result.
+
+Known weaknesses (not failing any check):
+- mutants that the bench lets through (run 033's release runs): at the top,
+  `estimator.sv:101` (`clear_addr[1]` inverted: the clear pass writes the
+  same words in another order), `xbar_select.sv:15` (bit 7 of the select's
+  shift amount, which the index's width drops) and `lemhi_observe.sv:228`
+  (an extra SRAM read that no reader takes), as answered in run 003's
+  record; `lemhi_regs.sv:441` (bit 1 of the `UNDERRUNS` read index
+  inverted), which run 003's host run caught and the bench of the
+  time-indexed FIFO no longer does; in control, `dac_fifo.sv:150`
+  (`idle_known` inverted in the next-state logic of `u_branch1`'s FIFO).
+  In the partition, `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind
+  writes that a load's order hides). The last two of the top need better
+  bench runs; none has been written yet;
+- signoff's rtl check rests on random cycles for 144 of the top's 9,609
+  compare points and 482 of the partition's 11,667 (the multipliers'
+  high product bits), not on a full proof;
+- every figure through an SRAM uses typical-only views with 10% of derate.
 
 ## Using the repository
 
