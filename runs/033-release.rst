@@ -47,11 +47,12 @@ Mutant survivors (release runs), not yet answered by a better test:
 - top, all modules: ``estimator.sv:101`` (``clear_addr[1]`` inverted),
   ``xbar_select.sv:15`` (bit 7 of the select's shift amount),
   ``lemhi_observe.sv:228`` (the fourth actuator SRAM's chip enable stuck
-  at 1) are the three of run 003; ``lemhi_regs.sv:441`` (bit 1 of the
-  ``UNDERRUNS`` read index inverted) is one that run 003's host run
-  caught and that the bench of the time-indexed FIFO lets through;
-- top, control: ``dac_fifo.sv:150`` (``idle_known`` inverted in the
-  state's next value, in ``u_branch1``);
+  at 1) are the three of run 003; ``lemhi_regs.sv:441`` makes an
+  ``UNDERRUNS`` counter's increment take the count of the branch two
+  away, which the host run's slips of each branch in turn were meant to
+  show; why they do not is not yet analysed;
+- top, control: ``dac_fifo.sv:150`` (``idle_known`` inverted in the closed
+  state's next-state term, in ``u_branch1``), not yet analysed;
 - partition: ``gain_tables.sv:29`` (all) and ``dpd_branch.sv:193``
   (control), the table-kind writes of run 003's partition survivor.
 

@@ -156,13 +156,14 @@ Known weaknesses (not failing any check):
   same words in another order), `xbar_select.sv:15` (bit 7 of the select's
   shift amount, which the index's width drops) and `lemhi_observe.sv:228`
   (an extra SRAM read that no reader takes), as answered in run 003's
-  record; `lemhi_regs.sv:441` (bit 1 of the `UNDERRUNS` read index
-  inverted), which run 003's host run caught and the bench of the
-  time-indexed FIFO no longer does; in control, `dac_fifo.sv:150`
-  (`idle_known` inverted in the next-state logic of `u_branch1`'s FIFO).
-  In the partition, `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind
-  writes that a load's order hides). The last two of the top need better
-  bench runs; none has been written yet;
+  record; `lemhi_regs.sv:441` (an `UNDERRUNS` counter's increment takes
+  the count of the branch two away; the host run's slips of each branch in
+  turn were meant to show it, and why they do not is not yet analysed); in
+  control, `dac_fifo.sv:150` (`idle_known` inverted in the closed state's next-state
+  term of `u_branch1`'s FIFO, not yet analysed). In the partition,
+  `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind writes that a
+  load's order hides). The last two of the top need better bench runs;
+  none has been written yet;
 - signoff's rtl check rests on random cycles for 144 of the top's 9,609
   compare points and 482 of the partition's 11,667 (the multipliers'
   high product bits), not on a full proof;
