@@ -3313,7 +3313,7 @@ module lemhi_tb;
     int        strobe_edge;
     bit [3:0]  slot_bits;
     int        underruns [4];
-    int        slip_order [4];
+    int        slip_order [6];
 
     // Reset values
     check_register(ADDR_ID, 32'hFFFF_FFFF, 32'h4C44_5031);
@@ -3464,11 +3464,13 @@ module lemhi_tb;
     check_fifo_status();
 
     // Underrun counters, each branch slipped on its own, so a counter that follows another
-    // branch reads wrong
+    // branch reads wrong. Branches 0 and 1 slip twice before branches 2 and 3 slip once, so
+    // every counter counts at least once while the counter of the branch two away holds
+    // another count, and a counter that took its next count from that branch reads wrong.
     stream_on = 4'hF;
     wait_ns(300.0);
     clear_fifo_status();
-    slip_order = '{0, 2, 1, 3};
+    slip_order = '{0, 0, 2, 1, 1, 3};
     foreach (slip_order[i]) begin
       slip_branch(slip_order[i]);
       check_underruns();

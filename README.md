@@ -16,8 +16,9 @@ from a clean clone of that commit, on a new machine with an empty build
 folder, gave **SIGNOFF PASS at both levels** (`dpd_branch`: 28 checks;
 `lemhi_dpd`: 30 checks, the record judged at both), and `signoff run
 --release` on each level of the same build gave SIGNOFF PASS as well. Later
-commits change only documents, the run records and the pending list's own
-rows. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
+commits change only documents, the run records, the pending list's own
+rows and one bench run (the host run's slip order, run 034), none of which
+changes the design, its netlists or its layout. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
 asap7 platform of OpenROAD-flow-scripts; its record is in `runs/`
 (run 033), and the hand-off set is what `make handoff` collects from that
 build (see Hand-off below and `doc/integration.rst`).
@@ -32,8 +33,9 @@ figure, cause and the attempts behind it:
 - the threshold stage's setup margin at the top (`setup-margin-top`):
   +4.64 ps against its 20 ps goal; signoff's slack check (0 ps) passes.
 
-The bench also leaves five mutants of the top and two of the partition
-alive (within signoff's bars; listed under Known weaknesses below).
+The bench also leaves mutants alive, within signoff's bars: four of the top
+after run 034 and two of the partition (listed under Known weaknesses
+below).
 
 ![lemhi_dpd floorplan](doc/images/lemhi_dpd_map.png)
 
@@ -95,7 +97,7 @@ reset.
 | control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 033, 3b25d52 |
 | scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 033, 3b25d52 |
 | RTL coverage, lines and branches | 90% at both levels | top 98.2% of lines, 98.1% of branches; partition 100% and 98.9% | signoff in run 033, 3b25d52 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (survivors under Known weaknesses) | signoff in run 033, 3b25d52 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 in run 033, 27 of 30 and 19 of 20 with the host run's new slip order (run 034); partition 29 of 30, 19 of 20 (survivors under Known weaknesses) | signoff in run 033, 3b25d52; `--only mutants` in run 034 |
 
 Open items with their figures are listed in `signoff/pending`; the runs that
 decided something are recorded in `runs/`, and `runs/signoff.csv` holds the
@@ -151,19 +153,18 @@ Open (each in `signoff/pending`, with its figure, cause and attempts):
   between its own estimate and the extracted result.
 
 Known weaknesses (not failing any check):
-- mutants that the bench lets through (run 033's release runs): at the top,
+- mutants that the bench lets through (run 033's release runs and run 034): at the top,
   `estimator.sv:101` (`clear_addr[1]` inverted: the clear pass writes the
   same words in another order), `xbar_select.sv:15` (bit 7 of the select's
   shift amount, which the index's width drops) and `lemhi_observe.sv:228`
   (an extra SRAM read that no reader takes), as answered in run 003's
-  record; `lemhi_regs.sv:441` (an `UNDERRUNS` counter's increment takes
-  the count of the branch two away; the host run's slips of each branch in
-  turn were meant to show it, and why they do not is not yet analysed); in
-  control, `dac_fifo.sv:150` (`idle_known` inverted in the closed state's next-state
+  record; in control, `dac_fifo.sv:150` (`idle_known` inverted in the closed state's next-state
   term of `u_branch1`'s FIFO, not yet analysed). In the partition,
   `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind writes that a
-  load's order hides). The last two of the top need better bench runs;
-  none has been written yet;
+  load's order hides). The FIFO survivor needs a better bench run, not
+  yet written. Run 033 also let `lemhi_regs.sv:441` through (an
+  `UNDERRUNS` counter taking its next count from the branch two away); the
+  host run's slip order now catches it (run 034);
 - signoff's rtl check rests on random cycles for 144 of the top's 9,609
   compare points and 482 of the partition's 11,667 (the multipliers'
   high product bits), not on a full proof;
