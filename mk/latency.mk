@@ -22,7 +22,7 @@ latency-fault:
 # FIFO TIMING
 # Write-to-read distances of the converter FIFOs, asserted by a monitor bound
 # into the RTL's dac_fifo during the bench's fifo and workload runs.
-.PHONY: fifo-timing fifo-timing-fault
+.PHONY: fifo-timing fifo-timing-fault fifo-gate-fault
 
 fifo-timing:
 	scripts/fifo_timing.sh rtl $(LATENCY_OUT)/fifo_timing
@@ -38,3 +38,17 @@ fifo-timing-fault:
 	  echo "fifo-timing-fault: the check passed a read three cycles early"; exit 1; fi
 	grep -q "^FIFO TIMING FAIL .*converter cycles after its write$$" $(LATENCY_OUT)/early_read.log
 	@echo "fifo-timing-fault: the early read was caught"
+
+# A copy of the RTL whose read side leaves the closed state while idle, so
+# that the clk_dac idle gate stays open through every idle, must fail.
+fifo-gate-fault:
+	rm -rf $(LATENCY_OUT)/open_idle_gate
+	mkdir -p $(LATENCY_OUT)/open_idle_gate
+	cp -r rtl $(LATENCY_OUT)/open_idle_gate/rtl
+	patch -d $(LATENCY_OUT)/open_idle_gate/rtl -p1 < tests/cases/open_idle_gate.patch
+	if scripts/fifo_timing.sh $(LATENCY_OUT)/open_idle_gate/rtl $(LATENCY_OUT)/open_idle_gate \
+	  > $(LATENCY_OUT)/open_idle_gate.log; then \
+	  echo "fifo-gate-fault: the check passed an idle gate left open"; exit 1; fi
+	grep -q "^FIFO TIMING FAIL .*idle gate still open" $(LATENCY_OUT)/open_idle_gate.log
+	@echo "fifo-gate-fault: the open idle gate was caught"
+

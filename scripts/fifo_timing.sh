@@ -61,6 +61,15 @@ for run in "${runs[@]}"; do
     echo "fifo_timing: FAIL $run, $passes of 4 FIFOs passed"
     failed=1
   fi
+  # The workload's uplink slots idle every branch, so each FIFO's idle gate
+  # must have closed there at least once for the gate check to count.
+  if [ "$run" = workload ]; then
+    closing=$(grep -c '^FIFO TIMING PASS .*, [1-9][0-9]* idle gate closures$' "$log" || true)
+    if [ "$closing" -ne 4 ]; then
+      echo "fifo_timing: FAIL $run, $closing of 4 idle gates seen closing"
+      failed=1
+    fi
+  fi
 done
 
 echo "fifo_timing: $((SECONDS - started)) s, logs in $out"

@@ -1,4 +1,7 @@
-// Write-to-read distance check of one converter FIFO, bound into dac_fifo.
+// Write-to-read distance check of one converter FIFO, bound into dac_fifo, and
+// the check that its clk_dac idle gate closes once the FIFO has drained
+// (specification, Clock budget: each clk_dac idle gate closes once its FIFO
+// has drained).
 module fifo_timing_monitor
   import lemhi_pkg::*;
 (
@@ -7,11 +10,15 @@ module fifo_timing_monitor
   input logic [4:0] write_tag,
   input logic       clk_dac,
   input logic       word_valid,
-  input logic [3:0] index
+  input logic [3:0] index,
+  input logic       read_rst_n,
+  input logic       idle_known,
+  input logic       read_open
 );
 
   localparam real CONVERTER_NS = 1.0172;
   localparam real LEAST_CYCLES = 3.0;                  // after the write and before the next one
+  localparam int  CLOSE_CYCLES = 2 * FIFO_DEPTH;       // converter cycles of known idle by which the gate is shut
 
   realtime written_at [FIFO_DEPTH];
   realtime read_at [FIFO_DEPTH];
@@ -22,6 +29,9 @@ module fifo_timing_monitor
   int      violations = 0;
   real     least_after = 1.0e9;
   real     least_before = 1.0e9;
+  int      idle_cycles = 0;
+  int      closures = 0;
+  bit      closed_seen = 1'b0;
 
   function automatic void violation(string text);
     violations++;
@@ -72,11 +82,35 @@ module fifo_timing_monitor
     end
   end
 
+  // IDLE GATE
+  // Counted on the ungated clk_dac: while the idle request is known and the
+  // read side is out of reset, read_open (the gate's enable) must fall within
+  // CLOSE_CYCLES and stay low.
+  always @(posedge clk_dac) begin
+    if (idle_known === 1'b1 && read_rst_n === 1'b1) begin
+      idle_cycles++;
+      if (read_open === 1'b0 && !closed_seen) begin
+        closures++;
+        closed_seen = 1'b1;
+      end else if (read_open !== 1'b0 && closed_seen) begin
+        violation("idle gate opened again while idle");
+        closed_seen = 1'b0;
+        idle_cycles = 0;
+      end
+      if (idle_cycles == CLOSE_CYCLES && !closed_seen) begin
+        violation($sformatf("idle gate still open %0d converter cycles into idle", CLOSE_CYCLES));
+      end
+    end else begin
+      idle_cycles = 0;
+      closed_seen = 1'b0;
+    end
+  end
+
   // SUMMARY
   final begin
     if (violations == 0) begin
-      $display("FIFO TIMING PASS %m: %0d reads, %0d rewrites, least %0.2f cycles after a write and %0.2f before the next",
-               reads, rewrites, least_after, least_before);
+      $display("FIFO TIMING PASS %m: %0d reads, %0d rewrites, least %0.2f cycles after a write and %0.2f before the next, %0d idle gate closures",
+               reads, rewrites, least_after, least_before, closures);
     end else begin
       $display("FIFO TIMING FAIL %m: %0d violations in %0d reads", violations, reads);
     end
@@ -90,5 +124,8 @@ bind dac_fifo fifo_timing_monitor u_timing_monitor (
   .write_tag  (write_tag),
   .clk_dac    (clk_dac),
   .word_valid (word_valid),
-  .index      (index)
+  .index      (index),
+  .read_rst_n (read_rst_n),
+  .idle_known (idle_known),
+  .read_open  (read_open)
 );

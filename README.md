@@ -17,8 +17,9 @@ folder, gave **SIGNOFF PASS at both levels** (`dpd_branch`: 28 checks;
 `lemhi_dpd`: 30 checks, the record judged at both), and `signoff run
 --release` on each level of the same build gave SIGNOFF PASS as well. Later
 commits change only documents, the run records, the pending list's own
-rows and one bench run (the host run's slip order, run 034), none of which
-changes the design, its netlists or its layout. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
+rows, one bench run (the host run's slip order) and the RTL-only FIFO
+monitor's idle-gate check (run 034), none of which changes the design, its
+netlists or its layout. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
 asap7 platform of OpenROAD-flow-scripts; its record is in `runs/`
 (run 033), and the hand-off set is what `make handoff` collects from that
 build (see Hand-off below and `doc/integration.rst`).
@@ -72,6 +73,7 @@ reset.
 | `make signoff` from a clean checkout | every step passes | 14 of 16 steps pass (both layouts, both signoff runs, scan shift, flat timing, power ratio, SLVT share, four-state, latency, hand-off, hand-off comparison, IR spread, IR split); the clock plan (partition pins) and utilization fail, both listed; 14,801 s at eight threads | 033, 3b25d52 |
 | latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
 | FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
+| `clk_dac` idle gate of each FIFO | closes once the FIFO has drained (within 32 converter cycles of known idle) and stays closed through the idle | closed 24 times in each of the four FIFOs in the fifo run and 2 times on the workload, never late (the 32-cycle bound is the monitor's, twice the FIFO's depth); `make fifo-gate-fault` (the read side leaving its closed state while idle) fails it | `make fifo-timing`, run 034 |
 | partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim (missed, `clock-budget-top`); the tree stage put them at 181.8 to 192.1 ps (run 029); the partition flops at 339.6 to 380.6 ps lie past their 375 ps budget (limit 595 ps) | `make clock-plan` in run 033, 3b25d52 |
 | top `clk_core` flops | 285 to 350 ps (limit 350) | 297.0 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF) | `make clock-plan` in run 033, 3b25d52 |
 | partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 156.2 to 190.2 ps, 23.5 ps within each partition (SS, in the top) | `make clock-plan` in run 033, 3b25d52 |
@@ -158,11 +160,14 @@ Known weaknesses (not failing any check):
   same words in another order), `xbar_select.sv:15` (bit 7 of the select's
   shift amount, which the index's width drops) and `lemhi_observe.sv:228`
   (an extra SRAM read that no reader takes), as answered in run 003's
-  record; in control, `dac_fifo.sv:150` (`idle_known` inverted in the closed state's next-state
-  term of `u_branch1`'s FIFO, not yet analysed). In the partition,
+  record; in control, `dac_fifo.sv:150` (`idle_known` inverted in the
+  closed state's next-state term of `u_branch1`'s FIFO): it only keeps
+  that branch's `clk_dac` idle gate open through each idle, which no port
+  shows, so signoff's bench cannot catch it; the RTL-only FIFO monitor now
+  checks the gate and fails on that change (`make fifo-gate-fault`, run
+  034). In the partition,
   `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind writes that a
-  load's order hides). The FIFO survivor needs a better bench run, not
-  yet written. Run 033 also let `lemhi_regs.sv:441` through (an
+  load's order hides). Run 033 also let `lemhi_regs.sv:441` through (an
   `UNDERRUNS` counter taking its next count from the branch two away); the
   host run's slip order now catches it (run 034);
 - signoff's rtl check rests on random cycles for 144 of the top's 9,609
@@ -192,7 +197,7 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 | `make handoff` | the hand-off set in `build/handoff`, listed below |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, every own check and the hand-off set, ending with a count (hours; not in CI) |
 | `make scan-shift`, `make flat-timing`, `make clock-plan`, `make power-ratio`, `make slvt-share`, `make utilization`, `make ir-top-spread`, `make ir-split-spread` | the own checks on the routed databases, each failing on a missing file; `make ir-split` splits signoff's own IR figures |
-| `make four-state`, `make latency`, `make fifo-timing` | the four-state reset simulation, the latency check and the RTL-only FIFO word timing monitor alone |
+| `make four-state`, `make latency`, `make fifo-timing` | the four-state reset simulation, the latency check and the RTL-only FIFO monitor (word timing and the `clk_dac` idle gate) alone; `make fifo-timing-fault` and `make fifo-gate-fault` are its fault cases |
 | `make handoff-compare`, `make handoff-doc`, `make layout-map` | the block's views against the routed database per corner, the integration notes' generated tables, the labelled floorplan picture |
 
 Each project check has a `-fault` twin that feeds it a broken input from
