@@ -35,8 +35,9 @@ figure, cause and the attempts behind it:
   +4.64 ps against its 20 ps goal; signoff's slack check (0 ps) passes.
 
 The bench also leaves mutants alive, within signoff's bars: four of the top
-after run 034 and two of the partition (listed under Known weaknesses
-below).
+after run 034 (one of them, which no port shows, caught by the RTL-only
+FIFO monitor instead) and two of the partition (listed under Known
+weaknesses below).
 
 ![lemhi_dpd floorplan](doc/images/lemhi_dpd_map.png)
 
