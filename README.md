@@ -126,7 +126,7 @@ Closed:
   reference model and a twelve-run testbench, whose latency spread between
   downlink runs is 0.00 in every run; CI (lock, design, bench, coverage,
   mutants, the flow through global placement and the early checks) passes in
-  a clean clone in 982 s at 8681cf1;
+  a clean clone in 928 s at 964d16a;
 - both levels signed off within `make signoff` from a clean clone of
   3b25d52 and with `signoff run --release` on each (run 033): partition
   SIGNOFF PASS, 28 checks, setup +3.3 ps at SS, hold +7.6 ps at FF; top
