@@ -7,6 +7,8 @@ export FLOW_HOME
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 RTL = $(wildcard rtl/*.sv)
+include flow/dpd_branch/modules.mk
+BRANCH_RTL = $(foreach module,$(BRANCH_MODULES),rtl/$(module).sv)
 
 # SOURCE STAMPS
 # A stage is built again when the content of a committed source changes, not
@@ -37,9 +39,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   CORNER=WC ADDER_MAP_FILE= SYNTH_ARGS=-noabc ABC_AREA=1 NUM_CORES=$(NUM_CORES) \
   SYNTH_OPERATIONS_ARGS='$(OPERATIONS)' DONT_USE_CELLS='$(DONT_USE)'
 
-# build/LEVEL/synth.v from flow/NAME/config.mk: level folder, design name, Vt list
+# build/LEVEL/synth.v from flow/NAME/config.mk: level folder, design name, Vt list,
+# further inputs, RTL files
 define synthesis
-build/$(1)/synth.v: $(call stamp,$(RTL) flow/$(2)/config.mk $(wildcard constraints/$(2)_*.sdc) $(4))
+build/$(1)/synth.v: $(call stamp,$(5) flow/$(2)/config.mk $(wildcard constraints/$(2)_*.sdc) $(4))
 	mkdir -p build/$(1)/logs
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/$(2)/config.mk) WORK_HOME=$(abspath build/$(1)) ASAP7_USE_VT='$(3)' clean_synth
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/$(2)/config.mk) WORK_HOME=$(abspath build/$(1)) ASAP7_USE_VT='$(3)' synth
@@ -91,7 +94,7 @@ branch_ENV = DESIGN=dpd_branch BUILD_DIR=build/branch MACRO_LEFS= MACRO_LIBS= SD
   SCAN_EXCLUDE='*_sync/*'
 BRANCH_SDC = $(wildcard constraints/dpd_branch_*.sdc)
 
-$(eval $(call synthesis,branch,dpd_branch,LVT))
+$(eval $(call synthesis,branch,dpd_branch,LVT,,$(BRANCH_RTL)))
 $(eval $(call stage,branch,floorplan,synth.v,dpd_branch/floorplan.tcl,$(BRANCH_SDC)))
 $(eval $(call stage,branch,pdn,floorplan.odb,dpd_branch/pdn.tcl))
 $(eval $(call stage,branch,scan,pdn.odb,scan.tcl))
@@ -174,7 +177,7 @@ top_ENV = DESIGN=lemhi_dpd BUILD_DIR=build/top SDC=constraints/lemhi_dpd_func.sd
   SCAN_EXCLUDE='*_sync.*'
 TOP_SDC = $(wildcard constraints/lemhi_dpd_*.sdc)
 
-$(eval $(call synthesis,top,lemhi_dpd,LVT,$(PLACE_VIEWS)))
+$(eval $(call synthesis,top,lemhi_dpd,LVT,$(PLACE_VIEWS),$(RTL)))
 $(eval $(call stage,top,floorplan,synth.v,lemhi_dpd/floorplan.tcl,$(TOP_SDC)))
 $(eval $(call stage,top,pdn,floorplan.odb,lemhi_dpd/pdn.tcl))
 $(eval $(call stage,top,scan,pdn.odb,scan.tcl))

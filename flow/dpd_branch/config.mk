@@ -5,8 +5,7 @@ export DESIGN_NAME      = dpd_branch
 export DESIGN_NICKNAME  = dpd_branch
 
 # SOURCES
-BRANCH_MODULES = lemhi_pkg clock_gate sync_2ff reset_sync table_index gain_tables \
-  complex_mult branch_combiner dac_fifo dpd_branch
+include $(PROJECT_ROOT)/flow/dpd_branch/modules.mk
 export VERILOG_FILES      = $(foreach module,$(BRANCH_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/dpd_branch_func.sdc
 export SYNTH_HDL_FRONTEND = slang
