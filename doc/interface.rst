@@ -324,8 +324,9 @@ written into the FIFO (and shown on ``act_*``) at edge 9. The output is::
 
 with complex products computed exactly, the shift arithmetic (toward minus
 infinity after the rounding constant) and ``sat16`` clamping each part to
--32768..32767. ``x[n-1]`` is the previous valid sample of the branch (0 after
-reset). ``z[n]`` is the coupled sample: the selected source's ``xbar_out``
+-32768..32767. ``x[n-1]`` is the last sample that the branch took, kept across
+gaps in valid, slots and disabled periods (0 after a core reset). ``z[n]`` is
+the coupled sample: the selected source's ``xbar_out``
 sample if the source's valid is high in the same cycle and the source branch
 is enabled, else 0. The three gains are read from the current, previous and
 neighbour tables at index::
@@ -346,8 +347,9 @@ underrun). A change of ``FIFO_OFFSET`` moves the latency by the same number
 of samples from the branch's next run on. ``dac_tvalid`` is high in every
 converter cycle of a run. A word that was not written in time, or was
 overwritten, is an underrun: ``dac_tvalid`` is low in that cycle,
-``status_underrun`` toggles and the branch realigns. After a realignment the branch can be one sample
-off its earlier latency; ``FIFO_STATUS`` reports it.
+``status_underrun`` toggles and the branch realigns. After a realignment the
+branch can be up to two samples off its earlier latency; ``FIFO_STATUS``
+reports it.
 
 The upstream must keep its valid cadence in every slot and send zero data
 while its branch does not transmit (uplink slots, a disabled branch). Its rate
@@ -362,8 +364,8 @@ processed only while their branch transmits (a downlink slot with the branch
 enabled). A branch takes samples from the first edge at which it transmits
 and its region clock runs: edge 3 after a restoring strobe, or edge 2 when a
 load or a flush keeps the region clock running. Samples presented before
-that edge, or after the first edge that follows a stopping strobe, are
-discarded.
+that edge are discarded. After a stopping strobe the last sample taken is the
+one registered at edge 1, and later ones are discarded.
 
 Host registers
 --------------
@@ -708,6 +710,11 @@ Concurrent requests
 Resets
 ------
 
+Each reset must stay asserted for at least two cycles of the slowest clock
+that it resets: ``rst_core_n`` and ``rst_orx_n`` two ``clk_orx`` cycles
+(4.07 ns), ``rst_axi_n`` two ``clk_axi`` cycles (3.56 ns) and ``rst_dacN_n``
+two ``clk_dacN`` cycles (2.03 ns).
+
 .. list-table::
    :header-rows: 1
 
@@ -720,7 +727,7 @@ Resets
    * - ``rst_orx_n``
      - the ``clk_orx`` side is reset and realigns its toggles; a running capture ends with code 5; triggers are refused until it is released
    * - ``rst_dacN_n``
-     - branch N's FIFO read side is reset and its FIFO hold is asserted, which discards the words held; its region clock is requested while the reset is seen; ``dacN_tvalid`` stays low until the next run's first sample is due; the branch realigns, which can move its latency by one sample, and ``FIFO_STATUS`` bit N is set; ``UNDERRUNS[N]`` does not count the reset; nothing else changes
+     - branch N's FIFO read side is reset and its FIFO hold is asserted, which discards the words held; its region clock is requested while the reset is seen; ``dacN_tvalid`` stays low until the first sample that the branch takes after the hold is due, which in a downlink slot is within the same run; the branch realigns, which can move its latency by up to two samples, and ``FIFO_STATUS`` bit N is set; ``UNDERRUNS[N]`` does not count the reset; nothing else changes
 
 No port accepts a transfer while the logic behind it is in reset: AXI
 ``awready``, ``wready`` and ``arready`` stay low while the AXI side or the

@@ -179,9 +179,11 @@ Alignment. S crosses into the branch's ``clk_dac`` in Gray code. While the
 read side is in reset it loads R = S_sync - P in every cycle, and R runs free
 after the last reset cycle, so the counters are aligned once after the hold
 and the converter reset have both ended. P is fixed so that a word is read
-about offset converter cycles after its write (Read timing, below). Because
-the synchronizer can take S at either of two ``clk_dac`` edges, a realignment
-can move the branch by one sample against the others.
+about offset converter cycles after its write (Read timing, below). The
+synchronizer can take S at either of two ``clk_dac`` edges, and the sample
+that aligns the counters can sit anywhere in about 2.75 converter cycles, so
+a realignment can move the branch by up to two samples against the others.
+The two samples either way of ``FIFO_OFFSET`` cover that.
 
 Boundary count. The top holds a 6-bit boundary B for each branch, on the
 ungated clock, and sends it to the partition as a held value:
@@ -279,21 +281,22 @@ and P = 13 a word is read offset - 0.36 cycles after its write, 7.64 at
 offset 8. Around that figure:
 
 - the synchronizer moves the read by up to half a cycle either way
-- the valid pattern moves a sample by up to one ``clk_core`` cycle (0.87
-  converter cycles) either way against the sample that aligned the counters
+- the valid pattern moves a sample by up to two ``clk_core`` cycles (1.75
+  converter cycles) either way against the sample that aligned the counters,
+  because each valid can sit up to one cycle off its own nominal time
 - the crossing of S makes the read up to 0.39 cycles later
 - the 90 ps of skew budgeted across the hierarchy moves the write against the
   S register by up to 0.09 cycles either way
 - the last writes of a run come one ``clk_core`` cycle later, because the
   region misses its edge three cycles after a stopping strobe
 
-A word is therefore read between offset - 1.83 and offset + 1.49 cycles after
-its write, and as early as offset - 2.70 for the last writes of a run. At
-offset 6 that is at least 4.17 cycles within a run and 3.30 at its end, and at
-offset 10 at most 11.49 cycles, 4.51 before the word is written again, so at
-offsets 6 to 10 a word is read at least 3 cycles after its write and at least
-3 cycles before it is written again. P = 12 would leave 2.30 cycles at the end
-of a run at offset 6. The testbench asserts at least 2 for both, and a monitor
+A word is therefore read between offset - 2.70 and offset + 2.36 cycles after
+its write, and as early as offset - 3.57 for the last writes of a run. At
+offset 6 that is at least 3.30 cycles within a run and 2.43 at its end, and at
+offset 10 at most 12.36 cycles, 3.64 before the word is written again, so at
+offsets 6 to 10 a word is read at least 2.4 cycles after its write and 3.6
+before it is written again. P = 12 would leave 1.43 cycles at the end of a run
+at offset 6. The testbench asserts at least 2 for both, and a monitor
 bound into the RTL's FIFOs asserts 3. At a run's start and end R - B_copy lies
 between -20 and -6, well inside the 6-bit range.
 
@@ -421,7 +424,9 @@ control and enable registers stay on the ungated clock.
 The TDD controller registers ``tdd_strobe`` and acts on its rising edge. With
 TDD enabled each strobe starts slot ``index``: the slot state becomes bit
 ``index`` of the pattern and the index advances, wrapping after the programmed
-length. With TDD disabled the state is downlink.
+length. A length written at or below the slot index takes effect after the
+next strobe, which starts slot ``index`` and wraps the index to 0. With TDD
+disabled the state is downlink.
 
 A branch transmits while the state is downlink and its enable bit is set. A
 region's enable register takes::
@@ -495,8 +500,14 @@ two-flop ``reset_sync``. The other side of each crossing takes the reset too:
      - ``dac_rst_n``
 
 While its reset is asserted the ``clk_orx`` side copies the synchronized
-trigger flag into its done flag and its accepted flag, so it starts no capture
-after the reset and sends no false done. The capture control's view is
+trigger flag into its done flag and its accepted flag, so after a reset held
+for two ``clk_orx`` cycles or more it starts no capture and sends no false
+done. A ``rst_core_n`` pulse shorter than about one ``clk_core`` cycle while
+the trigger flag is set does not clear that side. The core-side flag clears
+at the first ``clk_core`` edge of the reset, but the ``clk_orx`` side copies
+its synchronized flag in its last reset cycle, two ``clk_orx`` edges after the
+release, and with so short a pulse that is still the old value. The side then
+sees a change and runs a capture of its own. The capture control's view is
 released two ``clk_core`` edges after the ``clk_orx`` side itself, so no
 trigger reaches that side while it still copies the flags. In shift mode ``test_mode`` bypasses
 every reset synchronizer.
@@ -509,8 +520,8 @@ Crossings
 - the boundary B, a held value qualified by the idle request and by the hold
 - the hold into each ``clk_dac``, through the read side's ``reset_sync``
 - the FIFO words and lap bits, qualified by the time index: a word is read at
-  least 3 converter cycles after its write and at least 3 before it is
-  written again (Read timing, above), and the testbench asserts 2
+  least 2.4 converter cycles after its write and 3.6 before it is written
+  again (Read timing, above), and the testbench asserts 2
 - the idle request into each ``clk_dac``, and ``status_underrun`` out of it
 - ``status_dac_rst`` into the ungated ``clk_core``
 - the capture trigger flag into ``clk_orx`` and the done flag back
@@ -799,8 +810,8 @@ Known timing hazards:
   select above another branch to its coupled-sample register, up to three
   partition pitches (265 um) of M6 and M7. The two ends are on different
   regional gates, and their skew counts in full. Of the 863.8 ps (period less
-  uncertainty) the source partition keeps 204 ps, the destination 154 ps, and
-  the top 506 ps for the select, the wire and the skew.
+  uncertainty) the source partition keeps 204 ps, the destination 174 ps, and
+  the top 486 ps for the select, the wire and the skew.
 - Table read. The per-table index copies select one of ``TABLE_DEPTH`` 32-bit
   flop words into the gain registers, which cut the path from the multiplier.
 - Accumulator read-modify-write. Read, add and write take one cycle each, and
