@@ -2,6 +2,7 @@
 module axi_lite_slave (
   input  logic        clk_axi,
   input  logic        rst_n,               // AXI side reset on clk_axi
+  input  logic        core_rst_n,          // core reset on clk_axi, asserted at once
 
   // AXI4-LITE
   input  logic [15:0] axi_awaddr,
@@ -34,7 +35,9 @@ module axi_lite_slave (
 );
 
   // Every output comes from a register, because the port budget leaves
-  // about half of the clk_axi period inside the block.
+  // about half of the clk_axi period inside the block. The readies also
+  // pass one gate that holds them low from the assertion of either reset,
+  // so that no transfer is taken at the first edge of a reset.
   typedef enum logic [2:0] {
     IDLE,
     ACCEPT_WRITE,
@@ -48,50 +51,88 @@ module axi_lite_slave (
   logic       write_taken;
   logic       read_taken;
   logic [1:0] resp_q;
+  logic       awready_q;
+  logic       wready_q;
+  logic       arready_q;
+  logic       core_run_q;
+  logic       abort;
 
   assign write_taken = axi_awvalid & axi_wvalid;
   assign read_taken  = axi_arvalid & ~write_taken;
 
+  assign axi_awready = awready_q & rst_n & core_rst_n;
+  assign axi_wready  = wready_q & rst_n & core_rst_n;
+  assign axi_arready = arready_q & rst_n & core_rst_n;
+
+  // CORE RESET
+  // The core reset does not reset this side. A request that the register
+  // file has not acknowledged when it is seen is given up and answered with
+  // SLVERR, and a response on the bus stays there until the host takes it.
+  always_ff @(posedge clk_axi) begin
+    if (!rst_n) begin
+      core_run_q <= 1'b0;
+    end else begin
+      core_run_q <= core_rst_n;
+    end
+  end
+
+  assign abort = (state_q == REQUEST) && !host_ack && !core_run_q;
+
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
       state_q      <= IDLE;
-      axi_awready  <= 1'b0;
-      axi_wready   <= 1'b0;
-      axi_arready  <= 1'b0;
+      awready_q    <= 1'b0;
+      wready_q     <= 1'b0;
+      arready_q    <= 1'b0;
       axi_bvalid   <= 1'b0;
       axi_rvalid   <= 1'b0;
       host_req_q   <= 1'b0;
       host_write_q <= 1'b0;
     end else begin
       case (state_q)
+        // The request and the readies are cleared here too, so that a reset
+        // asserted at this edge leaves no ready or request behind.
         IDLE: begin
-          if (!host_ack && write_taken) begin
-            axi_awready <= 1'b1;
-            axi_wready  <= 1'b1;
-            state_q     <= ACCEPT_WRITE;
-          end else if (!host_ack && read_taken) begin
-            axi_arready <= 1'b1;
-            state_q     <= ACCEPT_READ;
+          host_req_q <= 1'b0;
+          awready_q  <= 1'b0;
+          wready_q   <= 1'b0;
+          arready_q  <= 1'b0;
+          if (!host_ack && core_rst_n && write_taken) begin
+            awready_q <= 1'b1;
+            wready_q  <= 1'b1;
+            state_q   <= ACCEPT_WRITE;
+          end else if (!host_ack && core_rst_n && read_taken) begin
+            arready_q <= 1'b1;
+            state_q   <= ACCEPT_READ;
           end
         end
 
+        // A ready that a reset held low at this edge took no transfer.
         ACCEPT_WRITE: begin
-          axi_awready  <= 1'b0;
-          axi_wready   <= 1'b0;
-          host_req_q   <= 1'b1;
+          awready_q    <= 1'b0;
+          wready_q     <= 1'b0;
+          host_req_q   <= core_rst_n;
           host_write_q <= 1'b1;
-          state_q      <= REQUEST;
+          if (core_rst_n) begin
+            state_q <= REQUEST;
+          end else begin
+            state_q <= IDLE;
+          end
         end
 
         ACCEPT_READ: begin
-          axi_arready  <= 1'b0;
-          host_req_q   <= 1'b1;
+          arready_q    <= 1'b0;
+          host_req_q   <= core_rst_n;
           host_write_q <= 1'b0;
-          state_q      <= REQUEST;
+          if (core_rst_n) begin
+            state_q <= REQUEST;
+          end else begin
+            state_q <= IDLE;
+          end
         end
 
         REQUEST: begin
-          if (host_ack) begin
+          if (host_ack || abort) begin
             host_req_q <= 1'b0;
             axi_bvalid <= host_write_q;
             axi_rvalid <= ~host_write_q;
@@ -126,6 +167,8 @@ module axi_lite_slave (
 
     if (state_q == REQUEST && host_ack) begin
       axi_rdata <= host_rdata;
+    end else if (abort) begin
+      axi_rdata <= 32'd0;
     end
   end
 
@@ -134,6 +177,8 @@ module axi_lite_slave (
       resp_q <= 2'b00;
     end else if (state_q == REQUEST && host_ack) begin
       resp_q <= host_resp;
+    end else if (abort) begin
+      resp_q <= 2'b10;
     end
   end
 

@@ -59,22 +59,33 @@ module clock_regions
   assign strobe_rise = strobe_q & ~strobe_prev_q;
 
   // SLOT STATE
-  logic       tdd_enable_prev_q;
+  // tdd_on_q is the TDD enable in effect. Entering TDD waits while a branch
+  // that transmits started within 32 cycles, since a strobe could stop it at
+  // once, and leaving TDD waits while an enabled branch that does not
+  // transmit stopped within 32 cycles, since leaving starts it at once.
+  logic       tdd_on_q;
+  logic       tdd_on_prev_q;
   logic       tdd_restart;
+  logic       strobe_act;
   logic [3:0] slot_current;
   logic [3:0] slot_following;
   logic       downlink_d;
   logic [3:0] slot_index_d;
+  logic [3:0] enable_d;
   logic [3:0] transmits_d;
+  logic [3:0] spaced;
+  logic [3:0] steady;
+  logic       tdd_on_d;
 
-  assign tdd_restart    = tdd_enable & ~tdd_enable_prev_q;
+  assign tdd_restart    = tdd_on_q & ~tdd_on_prev_q;
+  assign strobe_act     = tdd_on_q & strobe_rise;
   assign slot_current   = tdd_restart ? 4'd0 : slot_index_q;
   assign slot_following = (slot_current >= tdd_last_slot) ? 4'd0 : slot_current + 4'd1;
 
   always_comb begin
     downlink_d   = downlink_q;
     slot_index_d = slot_index_q;
-    if (!tdd_enable) begin
+    if (!tdd_on_q) begin
       downlink_d = 1'b1;
     end else if (strobe_rise) begin
       downlink_d   = tdd_pattern[slot_current];
@@ -84,28 +95,53 @@ module clock_regions
     end
   end
 
-  assign transmits_d = {4{downlink_d}} & enable_q;
+  assign transmits_d = {4{downlink_d}} & enable_d;
+
+  assign steady = spaced & ~(transmits_d ^ transmits_q);
+
+  always_comb begin
+    tdd_on_d = tdd_on_q;
+    if (tdd_enable && !tdd_on_q && &(~transmits_d | steady)) begin
+      tdd_on_d = 1'b1;
+    end else if (!tdd_enable && tdd_on_q && &(transmits_d | ~enable_d | steady)) begin
+      tdd_on_d = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      tdd_enable_prev_q <= 1'b0;
-      downlink_q        <= 1'b1;
-      slot_index_q      <= 4'd0;
-      transmits_q       <= 4'hF;
+      tdd_on_q      <= 1'b0;
+      tdd_on_prev_q <= 1'b0;
+      downlink_q    <= 1'b1;
+      slot_index_q  <= 4'd0;
+      transmits_q   <= 4'hF;
     end else begin
-      tdd_enable_prev_q <= tdd_enable;
-      downlink_q        <= downlink_d;
-      slot_index_q      <= slot_index_d;
-      transmits_q       <= transmits_d;
+      tdd_on_q      <= tdd_on_d;
+      tdd_on_prev_q <= tdd_on_q;
+      downlink_q    <= downlink_d;
+      slot_index_q  <= slot_index_d;
+      transmits_q   <= transmits_d;
     end
   end
 
   // HOST ENABLES
   // A host change of an enable waits until 32 cycles after the branch's last
   // change of transmit state, so that a drain ends before the next change.
+  // With TDD on, an enable that rises while the state stays downlink waits
+  // further for the next strobe, and takes effect in the strobe's own cycle,
+  // because a stopping strobe may follow any cycle by as little as one: a
+  // rise there changes the transmit state once, at the strobe, and a rise
+  // into an uplink slot changes it at the next restoring strobe. A fall, or
+  // any change while the state is uplink, needs no strobe, as no strobe can
+  // then change the transmit state again before the spacing has run out.
   logic [4:0] spacing_q [4];
+  logic [3:0] take;
 
   for (genvar b = 0; b < 4; b++) begin : g_enable
+    assign spaced[b] = spacing_q[b] == 5'd0;
+    assign take[b]   = spaced[b] & (~tdd_on_q | ~branch_enable[b] | ~downlink_d | strobe_act);
+    assign enable_d[b] = take[b] ? branch_enable[b] : enable_q[b];
+
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         spacing_q[b] <= '0;
@@ -119,16 +155,22 @@ module clock_regions
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         enable_q[b] <= 1'b1;
-      end else if (spacing_q[b] == 5'd0) begin
-        enable_q[b] <= branch_enable[b];
+      end else begin
+        enable_q[b] <= enable_d[b];
       end
     end
   end
 
   // SLOT TERMS AND HOLD
+  // hold is high in the cycle in which the slot state leaves downlink, and
+  // holds off the work and force terms of every region for that one edge,
+  // so that every region misses the same edge and none is a cycle out of
+  // step with another. A branch that stops for its enable alone misses no
+  // edge: its fall keeps the region running until the flush takes over.
   logic [6:0] slot_term;
   logic [6:0] slot_term_prev_q;
-  logic [6:0] hold;
+  logic [6:0] fall;
+  logic       hold;
 
   assign slot_term = {{3{downlink_q}}, transmits_q};
 
@@ -140,9 +182,10 @@ module clock_regions
     end
   end
 
-  assign hold = slot_term_prev_q & ~slot_term;
+  assign fall = slot_term_prev_q & ~slot_term;
+  assign hold = fall[REGION_CAP];
 
-  assign stop_strobe = hold[REGION_CAP];
+  assign stop_strobe = hold;
 
   // FLUSH
   logic [4:0] flush_count_q [4];
@@ -152,7 +195,7 @@ module clock_regions
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         flush_count_q[b] <= '0;
-      end else if (hold[b]) begin
+      end else if (fall[b]) begin
         flush_count_q[b] <= 5'(FLUSH_CYCLES);
       end else if (flush_work[b]) begin
         flush_count_q[b] <= flush_count_q[b] - 5'd1;
@@ -160,7 +203,7 @@ module clock_regions
     end
 
     assign flush_work[b] = flush_count_q[b] != 5'd0;
-    assign flushing[b]   = flush_work[b] | hold[b];
+    assign flushing[b]   = flush_work[b] | fall[b];
   end
 
   // CONVERTER RESET REQUESTS
@@ -180,8 +223,8 @@ module clock_regions
 
   assign dac_reset_seen = dac_reset_work;
 
-  assign work = {loader_work, capture_work, estimator_work, load_work | flush_work | dac_reset_work};
-  assign region_en_d = slot_term | region_force | (work & ~hold);
+  assign work = {loader_work, capture_work, estimator_work, load_work | flushing | dac_reset_work};
+  assign region_en_d = slot_term | ((region_force | work) & ~{7{hold}});
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

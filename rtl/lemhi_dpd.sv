@@ -74,6 +74,7 @@ module lemhi_dpd
   // RESETS
   logic core_rst_n;
   logic axi_rst_n;
+  logic axi_core_rst_n;
   logic host_view_rst_n;
   logic orx_rst_n;
   logic orx_view_rst_n;
@@ -85,11 +86,21 @@ module lemhi_dpd
     .rst_out_n (core_rst_n)
   );
 
+  // The AXI side is reset by rst_axi_n alone. It sees the core reset through
+  // its own synchronizer, so that it takes no transfer while the core is in
+  // reset and answers every transfer that it took.
   reset_sync u_rst_axi (
     .clk       (clk_axi),
-    .rst_in_n  (rst_axi_n & rst_core_n),
+    .rst_in_n  (rst_axi_n),
     .test_mode (test_mode),
     .rst_out_n (axi_rst_n)
+  );
+
+  reset_sync u_rst_axi_core (
+    .clk       (clk_axi),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (axi_core_rst_n)
   );
 
   reset_sync u_rst_axi_view (
@@ -128,6 +139,7 @@ module lemhi_dpd
   axi_lite_slave u_axi (
     .clk_axi      (clk_axi),
     .rst_n        (axi_rst_n),
+    .core_rst_n   (axi_core_rst_n),
     .axi_awaddr   (axi_awaddr),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
