@@ -334,7 +334,9 @@ are named by their plusargs (``test=NAME``).
      - The read side copies B at the idle change, wait goes to closed when
        the idle request is seen, and a branch's transmit state changes at
        most once in 32 cycles (strobe spacing in the interface note, a host
-       enable held until then).
+       enable held until then, and with TDD on an enable set in a downlink
+       slot held until the next strobe, and the TDD enable held while a
+       branch that it would reverse has changed within 32 cycles).
      - ``test=strobes`` (host enable changes close together)
    * - DR-38
      - The neighbour lag pass on correlated streams peaks at the observed

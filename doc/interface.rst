@@ -396,13 +396,13 @@ answers SLVERR (``0b10``) and changes nothing.
      - 3:0
      - RW
      - ``0xF``
-     - branch enables; a change takes effect no earlier than 32 cycles after the branch's last change of transmit state
+     - branch enables; a change takes effect no earlier than 32 cycles after the branch's last change of transmit state, and with TDD on a bit set in a downlink slot takes effect at the next strobe (Concurrent requests)
    * -
      -
      - 8
      - RW
      - 0
-     - TDD enable; writing 1 over 0 sets the slot index to 0
+     - TDD enable; takes effect once every branch that a strobe or leaving TDD would start or stop has kept its transmit state for 32 cycles (up to 32 cycles late); taking effect sets the slot index to 0, and strobes before it are ignored
    * - ``0x0008``
      - ``TDD_PATTERN``
      - 15:0
@@ -690,7 +690,7 @@ Concurrent requests
    * - stopping strobe during a capture
      - the capture ends with code 4
    * - stopping strobe during a host memory access, a load or an estimation pass
-     - the access, load or pass completes correctly; its region misses one edge
+     - the access, load or pass completes correctly; its region misses one edge, the same edge as every other region, forced regions included
    * - restoring strobe during a load
      - the load completes, the masked branches send zeros until 10 cycles after it, ``LOAD_STATUS`` bit 3 is set
    * - host write to ``XBAR_SEL`` or ``LOAD_CTRL`` during a load
@@ -700,8 +700,20 @@ Concurrent requests
      - the bit stays set
    * - underrun in the same cycle as a write to ``UNDERRUNS[b]``
      - the count becomes 1; a write with every strobe low still clears
-   * - TDD enable written to 1 in the cycle of a strobe
-     - the strobe starts slot 0
+   * - TDD enable taking effect in the cycle of a strobe
+     - the strobe is ignored; the next strobe starts slot 0
+   * - host enable set with TDD on in a downlink slot, a strobe following it by any number of cycles
+     - the enable waits for that strobe and takes effect in its cycle; the branch transmits from the strobe if it starts a downlink slot, else from the next restoring strobe; no sample is taken before it
+   * - host enable set with TDD on and a strobe in the same cycle
+     - the enable takes effect with the strobe, as above
+   * - host enable cleared, or set in an uplink slot, with a strobe close after or in the same cycle
+     - the change takes effect at once (after the 32-cycle spacing); the branch's transmit state changes once
+   * - host enable change within 32 cycles after the branch's last transmit change (strobe or host)
+     - the change waits until 32 cycles after that transmit change, then follows the rows above
+   * - TDD enable change within 32 cycles of a transmit change that a strobe or leaving TDD would reverse
+     - the TDD enable waits until that branch has kept its state for 32 cycles
+   * - host clears a branch's enable bit while another branch takes its crossbar input from it, or while it is captured
+     - the branch misses no edge; its last outputs use the source's samples of their own port cycles, and the capture stores each output once
    * - host write to ``CAP_CTRL`` bits 1:0 during a capture
      - takes effect at the next trigger; ``orx_sel`` stays as latched
    * - two strobes closer than 32 cycles (outside the strobe rule)
@@ -721,7 +733,7 @@ two ``clk_dacN`` cycles (2.03 ns).
    * - reset alone
      - effect
    * - ``rst_core_n``
-     - every ``clk_core`` register returns to its reset value; the AXI side, the ``clk_orx`` side and every FIFO read side are held in reset with it; the tables return to identity; every branch realigns and ``FIFO_STATUS`` reads ``0xF``
+     - every ``clk_core`` register returns to its reset value; the ``clk_orx`` side and every FIFO read side are held in reset with it; the tables return to identity; every branch realigns and ``FIFO_STATUS`` reads ``0xF``. The AXI side is not reset: from the assertion on the readies are low and no transfer is taken; a transfer taken before the reset whose response is not yet on the bus is answered once with SLVERR (read data 0); a response already on the bus stays until the host takes it
    * - ``rst_axi_n``
      - the AXI side is reset; a transfer in flight is dropped without a response, and a memory access that it had started completes inside the block
    * - ``rst_orx_n``
@@ -731,6 +743,11 @@ two ``clk_dacN`` cycles (2.03 ns).
 
 No port accepts a transfer while the logic behind it is in reset: AXI
 ``awready``, ``wready`` and ``arready`` stay low while the AXI side or the
-core is in reset. They are first high after the third rising ``clk_axi`` edge
-that follows the release of both resets (two synchronizer edges and the
-registered ready).
+core is in reset, and fall within 0.89 ns of the assertion of ``rst_axi_n`` or
+``rst_core_n`` at the pins. They are first high after the third rising
+``clk_axi`` edge that follows the release of both resets (two synchronizer
+edges and the registered ready), so a transfer that waits through a reset is
+taken at the fourth. A reset asserted within the setup window of a
+``clk_axi`` edge at which a ready is high can leave the host and the block
+disagreeing on whether that transfer was taken, as with any asynchronous
+assertion.

@@ -229,8 +229,8 @@ seen and in closed if it is, so the words held before a realignment are never
 sent. A drain lasts up to 23 ``clk_core`` cycles after the block, so a
 branch's transmit state must not change twice within 32 ``clk_core`` cycles.
 Strobes are at least that far apart in any slot pattern (interface note), and
-a host change of a branch's enable bit takes effect no earlier than 32 cycles
-after that branch's last change.
+host changes of the enable bits and of the TDD enable are spaced from every
+other transmit change (Clock regions and TDD).
 
 Read offset. The tag only chooses the FIFO word, so a change of offset moves
 the branch's converter output and leaves the crossbar latency as it is. The
@@ -431,14 +431,34 @@ disabled the state is downlink.
 A branch transmits while the state is downlink and its enable bit is set. A
 region's enable register takes::
 
-    slot term | force | (work & ~hold)
+    slot term | ((force | work) & ~hold)
 
 where the slot term is "transmits" for a branch and the downlink state for the
-other three regions, and ``hold`` is high in the cycle in which that region's
-slot term falls. The strobe reaches every region in the same number of
+other three regions, and ``hold`` is high in the cycle in which the slot state
+leaves downlink. The strobe reaches every region in the same number of
 cycles: input register at edge 0, slot state at edge 1, enable register at
-edge 2, first stopped or restored edge at edge 3. Every enable register resets
-to on, so a synchronous reset reaches every gated flop.
+edge 2, first stopped or restored edge at edge 3. Because ``hold`` masks the
+force and work terms of all seven regions at once, every region misses the
+same edge at a stopping strobe, and no region runs a cycle out of step with
+another (the crossbar source and its destination, the capture and the branch
+that it captures). A branch that stops for its enable alone misses no edge.
+Every enable register resets to on, so a synchronous reset reaches every
+gated flop.
+
+Transmit changes. A branch's transmit state never changes twice within 32
+cycles (Boundary count). A host change of an enable bit waits until 32 cycles
+after the branch's last transmit change. With TDD on, an enable bit set while
+the state is downlink waits further for the next strobe and takes effect in
+that strobe's cycle, because a stopping strobe may follow any cycle. The
+branch then transmits from that strobe if it starts a downlink slot, and from
+the next restoring strobe otherwise, and no sample is taken before it.
+Clearing an enable bit, or any change while the state is uplink, needs no
+strobe, since no strobe can change that branch's transmit state again within
+the spacing. The TDD enable bit takes effect only in a cycle in which no
+branch's transmit state changes and the ones that a strobe or leaving TDD
+would change have been steady for 32 cycles. Entering TDD therefore waits up
+to 32 cycles after a branch starts to transmit, and strobes before it are
+ignored as with TDD off.
 
 Work requests:
 
@@ -458,7 +478,8 @@ Work requests:
 
 Flush. When a branch stops transmitting its ingress valid is blocked at once,
 B takes the tag of the first sample not written, and the idle request rises
-in the next cycle. The region runs for 12 more cycles after the hold, which
+in the next cycle. The region runs for 12 more cycles after the cycle in
+which the branch stops (at a stopping strobe, after the missed edge), which
 empties the ten-stage pipeline into the FIFO with two cycles to spare, so a
 load that reopens the region in the uplink slot finds no sample in flight.
 The read side drains up to B, which takes it past the last written sample,
@@ -486,7 +507,7 @@ two-flop ``reset_sync``. The other side of each crossing takes the reset too:
    * - side
      - held in reset by
    * - AXI side (``clk_axi``)
-     - ``rst_axi_n``, ``rst_core_n``
+     - ``rst_axi_n``
    * - register file's handshake state (``clk_core``)
      - ``rst_core_n``, ``rst_axi_n``
    * - ``clk_orx`` side
@@ -509,8 +530,18 @@ its synchronized flag in its last reset cycle, two ``clk_orx`` edges after the
 release, and with so short a pulse that is still the old value. The side then
 sees a change and runs a capture of its own. The capture control's view is
 released two ``clk_core`` edges after the ``clk_orx`` side itself, so no
-trigger reaches that side while it still copies the flags. In shift mode ``test_mode`` bypasses
-every reset synchronizer.
+trigger reaches that side while it still copies the flags.
+
+The AXI side is not reset by ``rst_core_n``, because the host is not reset
+with the core. It sees the core reset through its own ``reset_sync`` on
+``clk_axi`` (``u_rst_axi_core``). From the assertion of either reset the
+readies are held low by a gate after their registers, so no transfer is taken
+at the first edge of a reset. A request that the register file has not
+acknowledged when the AXI side sees the core reset is given up and answered
+with SLVERR, and a response already on the bus stays there until the host
+takes it.
+
+In shift mode ``test_mode`` bypasses every reset synchronizer.
 
 Crossings
 ---------
