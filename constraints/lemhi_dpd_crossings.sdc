@@ -15,13 +15,6 @@ foreach branch {0 1 2 3} {
 set_max_delay 888.8 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# The AXI readies fall at the assertion of rst_axi_n or rst_core_n, through
-# the asynchronous assertion of their synchronizers. The output delay counts
-# against this bound, so it is one clk_axi output budget (890 ps) above the
-# 888.8 ps that the reset may take inside the block.
-set_max_delay 1778.8 -ignore_clock_latency -from [get_ports {rst_axi_n rst_core_n}] \
-  -to [get_ports {axi_awready axi_wready axi_arready}]
-
 # The clk_orx side's synchronized reset also holds the capture control's view
 # of it on clk_core.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_pins -hierarchical *u_rst_orx_view*/RESETN]

@@ -3,6 +3,7 @@ module axi_lite_slave (
   input  logic        clk_axi,
   input  logic        rst_n,               // AXI side reset on clk_axi
   input  logic        core_rst_n,          // core reset on clk_axi, asserted at once
+  input  logic        test_mode,
 
   // AXI4-LITE
   input  logic [15:0] axi_awaddr,
@@ -55,14 +56,18 @@ module axi_lite_slave (
   logic       wready_q;
   logic       arready_q;
   logic       core_run_q;
+  logic       ready_open;
   logic       abort;
 
   assign write_taken = axi_awvalid & axi_wvalid;
   assign read_taken  = axi_arvalid & ~write_taken;
 
-  assign axi_awready = awready_q & rst_n & core_rst_n;
-  assign axi_wready  = wready_q & rst_n & core_rst_n;
-  assign axi_arready = arready_q & rst_n & core_rst_n;
+  // The gate stays open in shift mode, where the reset synchronizers pass
+  // the reset ports straight through, so that no port reaches a ready.
+  assign ready_open  = test_mode | (rst_n & core_rst_n);
+  assign axi_awready = awready_q & ready_open;
+  assign axi_wready  = wready_q & ready_open;
+  assign axi_arready = arready_q & ready_open;
 
   // CORE RESET
   // The core reset does not reset this side. A request that the register

@@ -140,6 +140,7 @@ module lemhi_dpd
     .clk_axi      (clk_axi),
     .rst_n        (axi_rst_n),
     .core_rst_n   (axi_core_rst_n),
+    .test_mode    (test_mode),
     .axi_awaddr   (axi_awaddr),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),

@@ -164,8 +164,8 @@ reason = "The FIFO hold is a register on the ungated clk_core that resets a bran
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_axi_n", "rst_orx_n"]
-to = ["u_rst_core.stages", "u_rst_axi.stages", "u_rst_axi_view.stages", "u_rst_orx.stages"]
-reason = "Each reset port is asserted asynchronously and released through a reset_sync in every domain that it holds: rst_core_n in clk_core, clk_axi and clk_orx, rst_axi_n in clk_axi and in the register file's view on clk_core, and rst_orx_n in clk_orx (specification, Resets)."
+to = ["u_rst_core.stages", "u_rst_axi.stages", "u_rst_axi_core.stages", "u_rst_axi_view.stages", "u_rst_orx.stages"]
+reason = "Each reset port is asserted asynchronously and released through a reset_sync in every domain that it holds or that watches it: rst_core_n in clk_core and clk_orx, and in the AXI side's view of the core reset on clk_axi, rst_axi_n in clk_axi and in the register file's view on clk_core, and rst_orx_n in clk_orx (specification, Resets)."
 
 [[crossing]]
 scheme = "reset"
