@@ -743,8 +743,9 @@ two ``clk_dacN`` cycles (2.03 ns).
 
 No port accepts a transfer while the logic behind it is in reset: AXI
 ``awready``, ``wready`` and ``arready`` stay low while the AXI side or the
-core is in reset, and fall within 0.89 ns of the assertion of ``rst_axi_n`` or
-``rst_core_n`` at the pins. They are first high after the third rising
+core is in reset, and fall at the assertion of ``rst_axi_n`` or ``rst_core_n``
+through the reset synchronizer's clear and one gate, a path that static timing
+does not time. They are first high after the third rising
 ``clk_axi`` edge that follows the release of both resets (two synchronizer
 edges and the registered ready), so a transfer that waits through a reset is
 taken at the fourth. A reset asserted within the setup window of a
