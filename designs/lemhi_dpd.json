@@ -116,14 +116,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=datapath",
+      "+test=datapath+xbar_stop",
       "+test=loads",
-      "+test=capture",
+      "+test=capture+capture_stop",
       "+test=estimator",
       "+test=fifo",
-      "+test=resets_core",
+      "+test=resets_core+axi_core_reset",
       "+test=resets_other",
-      "+test=strobes",
+      "+test=strobes+enable_strobe",
       "+test=host",
       "+test=realign",
       "+test=dac_stop"

@@ -368,6 +368,8 @@ module lemhi_tb;
   longint    history_time [4][$];
   bit [31:0] act_at [int];
   int        act_index [int];
+  bit        act_loose [int];                // a sample that the block may or may not take
+  bit [31:0] act_other [int];                // the other output it may give
   int        port_count [4] = '{0, 0, 0, 0};
   bit [3:0]  blocked = 4'h0;              // FIFO in reset or converter clock stopped
 
@@ -396,7 +398,7 @@ module lemhi_tb;
   endfunction
 
   function automatic void expect_sample(int branch, bit [31:0] value, bit [31:0] alternate, int edge_number,
-                                        int count);
+                                        int count, bit coupled_loose = 1'b0);
     expect_t item;
     int      tag;
     item.value = value;
@@ -405,13 +407,15 @@ module lemhi_tb;
     item.time_fs = now_fs();
     item.index = history_value[branch].size();
     item.optional = edge_number <= optional_until[branch] || in_band(branch, edge_number);
-    item.alternate_ok = band_opening[branch] && in_band(branch, edge_number);
+    item.alternate_ok = (band_opening[branch] && in_band(branch, edge_number)) || coupled_loose;
     item.mute_ok = mute_window[branch];
     history_value[branch].push_back(value);
     history_edge[branch].push_back(edge_number);
     history_time[branch].push_back(item.time_fs);
     act_at[act_key(branch, edge_number)] = value;
     act_index[act_key(branch, edge_number)] = item.index;
+    if (item.optional) act_loose[act_key(branch, edge_number)] = 1'b1;
+    if (item.alternate_ok) act_other[act_key(branch, edge_number)] = alternate;
     samples_taken[branch]++;
     tag = converter.tag(branch, count);
     fifo_word_written(branch, tag, edge_number);
@@ -452,6 +456,7 @@ module lemhi_tb;
     bit [31:0] data [4];
     bit [31:0] coupled;
     bit [31:0] alternate;
+    bit        loose;
     int        source;
 
     e = core_edge + 1;
@@ -475,7 +480,11 @@ module lemhi_tb;
       source = model.source(b);
       coupled = taken[source] ? data[source] : 32'h0;
       alternate = model.output_after(b, data[b], band_previous[b], coupled);
-      expect_sample(b, model.predistort(b, data[b], coupled), alternate, e, port_count[b]);
+
+      // A source in its own band may not take its sample, which then couples in as zero.
+      loose = source != b && taken[source] && in_band(source, e) && !(band_opening[b] && in_band(b, e));
+      if (loose) alternate = model.output_after(b, data[b], model.previous[b], 32'h0);
+      expect_sample(b, model.predistort(b, data[b], coupled), alternate, e, port_count[b], loose);
     end
 
     for (int b = 0; b < 4; b++) begin
@@ -1341,6 +1350,7 @@ module lemhi_tb;
   int       last_change_edge [4] = '{-NEVER, -NEVER, -NEVER, -NEVER};
   int       last_stop_edge [4] = '{-NEVER, -NEVER, -NEVER, -NEVER};
   bit [3:0] clock_kept = 4'h0;                // a running load keeps these region clocks on
+  bit [3:0] enable_waiting = 4'h0;            // set in a downlink slot, applied at the next strobe
 
   // Samples of a run that is about to end and began less than STROBE_SPACING cycles ago may be lost.
   function automatic void release_short_run(int branch);
@@ -1359,6 +1369,8 @@ module lemhi_tb;
     if (!close_strobes && strobe_edge - last_strobe_edge < STROBE_SPACING)
       fail($sformatf("bench: strobe %0d cycles after the last one", strobe_edge - last_strobe_edge));
     for (int b = 0; b < 4; b++) was_transmitting[b] = transmits(b);
+    branch_enable |= enable_waiting;
+    enable_waiting = 4'h0;
     if (tdd_enabled) begin
       slot_downlink = tdd_pattern[tdd_index];
       tdd_index = (tdd_index + 1 >= tdd_length) ? 0 : tdd_index + 1;
@@ -3548,6 +3560,722 @@ module lemhi_tb;
     strobe(strobe_edge);
   endtask
 
+  // PORT RULE RUNS
+  localparam bit [31:0] COUPLING_GAIN = 32'hEC78_2EE0;     // 12000 - j5000
+  localparam int        RUN_WORDS_MIN = 8;                 // shortest run or gap of dac_tvalid expected
+
+  // Gain 1.0 on the sample, none on the previous sample and a strong neighbour term, in every entry
+  // of every branch, so each output shows the coupled sample of its own port cycle.
+  task automatic load_coupling_set(int set);
+    set_ctrl(4'h0, 1'b0);
+    for (int e = 0; e < TABLE_DEPTH; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        host_write(table_address(0, set, e, b), GAIN_ONE);
+        host_write(table_address(1, set, e, b), 32'h0);
+        host_write(table_address(2, set, e, b), COUPLING_GAIN);
+      end
+    end
+    set_xbar(XBAR_RESET);
+    request_load(set, 4'hF);
+    wait_load_done(2000.0);
+    apply_load(set, 4'hF);
+    check_xbar_active();
+  endtask
+
+  // One enable changed with the data running. The samples presented during the write are
+  // optional. With quiet set the branch's own data is zero around the change, so the previous
+  // sample of its next run is known.
+  task automatic enable_in_traffic(int branch, bit enable, bit quiet = 1'b0);
+    bit [3:0] enables;
+    bit       offered;
+    offered = stream_on[branch];
+    if (quiet) begin
+      stream_on[branch] = 1'b0;
+      wait_core(4);
+    end
+    while (core_edge < last_change_edge[branch] + STROBE_SPACING) @(negedge clk_core);
+    enables = branch_enable;
+    enables[branch] = enable;
+    band_from[branch] = core_edge + 1;
+    band_to[branch] = NEVER;
+    band_opening[branch] = enable;
+    band_previous[branch] = model.previous[branch];
+    if (enable) open_window(branch, core_edge + 1);
+    host_write(ADDR_CTRL, {23'h0, tdd_enabled, 4'h0, enables});
+    branch_enable = enables;
+    wait_core(4);
+    if (!enable) begin
+      close_window(branch, core_edge);
+      note_missed_edge(branch, band_from[branch], core_edge + 3);
+    end
+    band_to[branch] = core_edge;
+    last_change_edge[branch] = core_edge;
+    if (quiet) begin
+      wait_core(4);
+      stream_on[branch] = offered;
+    end
+  endtask
+
+  // RUNS AND GAPS AT THE CONVERTERS
+  // Where watched, a run of dac_tvalid shorter than RUN_WORDS_MIN, or a gap that short between two
+  // runs, shows samples sent apart or a run cut short.
+  bit [3:0] watch_runs = 4'h0;
+  int       valid_length [4] = '{0, 0, 0, 0};
+  int       idle_length [4] = '{NEVER, NEVER, NEVER, NEVER};
+
+  for (genvar b = 0; b < 4; b++) begin : g_run_watch
+    always @(negedge clk_dac[b]) begin
+      if (!watch_runs[b]) begin
+        valid_length[b] = 0;
+        idle_length[b] = NEVER;
+      end else if (dac_tvalid[b] === 1'b1) begin
+        if (valid_length[b] == 0 && idle_length[b] < RUN_WORDS_MIN)
+          fail($sformatf("dac%0d_tvalid low for only %0d converter cycles between two runs", b, idle_length[b]));
+        valid_length[b]++;
+        idle_length[b] = 0;
+      end else begin
+        if (idle_length[b] == 0 && valid_length[b] < RUN_WORDS_MIN)
+          fail($sformatf("dac%0d sent a run of only %0d words", b, valid_length[b]));
+        if (idle_length[b] < NEVER) idle_length[b]++;
+        valid_length[b] = 0;
+      end
+    end
+  end
+
+  // CROSSBAR AT A STOP RUN
+  task automatic test_xbar_stop();
+    int last_sent;
+    int from_edge;
+
+    load_coupling_set(2);
+    set_ctrl(4'hF, 1'b0);
+    data_mode = DATA_RANDOM;
+    stream_on = 4'hF;
+    watch_runs = 4'hF;
+    wait_ns(300.0);
+
+    // Branch 2 stops under the host while branch 3, its source, goes on
+    for (int round = 0; round < 6; round++) begin
+      sent_edges[2].delete();
+      log_sent[2] = 1'b1;
+      from_edge = core_edge + 1;
+      enable_in_traffic(2, 1'b0);
+      wait_ns(real'(random_range(100, 200)));
+      log_sent[2] = 1'b0;
+      last_sent = -NEVER;
+      foreach (sent_edges[2][i]) if (sent_edges[2][i] > last_sent) last_sent = sent_edges[2][i];
+      if (last_sent < from_edge)
+        fail($sformatf("branch 2 sent none of the samples presented during the write that stopped it (from edge %0d)",
+                       from_edge));
+      enable_in_traffic(2, 1'b1);
+      wait_ns(real'(random_range(150, 300)));
+    end
+
+    // Stopping strobes with one region of the pair forced on. The force is lifted in the
+    // uplink slot, so every restore is the usual one at edge 3.
+    configure_tdd(16'b01, 2);
+    set_ctrl(4'hF, 1'b1);
+    wait_core(STROBE_SPACING + 8);
+    for (int round = 0; round < 4; round++) begin
+      host_write(ADDR_REGION_FORCE, (round % 2 == 0) ? 32'h08 : 32'h04);
+      wait_ns(real'(random_range(100, 300)));
+      to_uplink();
+      wait_drained(400.0);
+      host_write(ADDR_REGION_FORCE, 32'h0);
+      wait_ns(real'(random_range(50, 150)));
+      to_downlink();
+      wait_ns(real'(random_range(100, 200)));
+    end
+    watch_runs = 4'h0;
+  endtask
+
+  // CAPTURE AT A STOP RUN
+  function automatic bit output_fits(int branch, int index, bit [31:0] word);
+    int key;
+    key = act_key(branch, history_edge[branch][index]);
+    if (word == history_value[branch][index]) return 1'b1;
+    return act_other.exists(key) && word == act_other[key];
+  endfunction
+
+  function automatic bit output_loose(int branch, int index);
+    return act_loose.exists(act_key(branch, history_edge[branch][index]));
+  endfunction
+
+  // Every output of the observed branch from the trigger on is stored once and in order, and
+  // v[n] is the neighbour's output of u[n]'s own port cycle. Outputs that the block may not have
+  // produced (samples of an enable write) may be missing.
+  task automatic check_capture_order(int branch);
+    bit [31:0] u [CAPTURE_SAMPLES];
+    bit [31:0] v [CAPTURE_SAMPLES];
+    int        source;
+    int        position;
+    int        probe;
+    int        key;
+    bit [31:0] neighbour;
+    bit        fits;
+    int        skipped;
+
+    source = model.source(branch);
+    for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
+      host_read(ADDR_CAP_ACT + 16'(4 * n), u[n]);
+      host_read(ADDR_CAP_NBR + 16'(4 * n), v[n]);
+    end
+
+    position = -1;
+    for (int i = 0; i < history_value[branch].size(); i++) begin
+      if (act_time_fs(branch, i) < trigger_start_fs) continue;
+      if (act_time_fs(branch, i) > trigger_end_fs + longint'(40.0 * period_ns * 1.0e6)) break;
+      if (output_fits(branch, i, u[0])) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      fail($sformatf("CAP_ACT[0] = %08h is no output of branch %0d near its trigger", u[0], branch));
+      return;
+    end
+
+    skipped = 0;
+    for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
+      probe = position;
+      while (probe < history_value[branch].size() && !output_fits(branch, probe, u[n]) && output_loose(branch, probe))
+        probe++;
+      if (probe >= history_value[branch].size() || !output_fits(branch, probe, u[n])) begin
+        if (n > 0 && u[n] == u[n - 1])
+          fail($sformatf("CAP_ACT[%0d] repeats CAP_ACT[%0d] = %08h, the output of the sample presented at edge %0d",
+                         n, n - 1, u[n], history_edge[branch][position - 1]));
+        else
+          fail($sformatf("CAP_ACT[%0d] is %08h, expected %08h, the output of the sample presented at edge %0d", n,
+                         u[n], history_value[branch][position], history_edge[branch][position]));
+        return;
+      end
+      skipped += probe - position;
+      position = probe;
+
+      key = act_key(source, history_edge[branch][position]);
+      neighbour = act_at.exists(key) ? act_at[key] : 32'h0;
+      fits = v[n] == neighbour;
+      if (act_loose.exists(key) && v[n] == 32'h0) fits = 1'b1;
+      if (act_other.exists(key) && v[n] == act_other[key]) fits = 1'b1;
+      if (!fits) begin
+        fail($sformatf("CAP_NBR[%0d] is %08h, expected %08h, branch %0d's output of edge %0d", n, v[n], neighbour,
+                       source, history_edge[branch][position]));
+        return;
+      end
+      position++;
+    end
+    $display("NOTE %0.3f ns: capture of branch %0d holds each output once, %0d optional outputs not produced",
+             $realtime, branch, skipped);
+  endtask
+
+  task automatic test_capture_stop();
+    int branch;
+    int stopping;
+    int start;
+
+    load_coupling_set(3);
+    set_ctrl(4'hF, 1'b0);
+    host_write(ADDR_CAP_DELAY, 32'h0);
+    data_mode = DATA_RANDOM;
+    stream_on = 4'hF;
+    watch_runs = 4'hF;
+    wait_ns(300.0);
+
+    // Three stops of the observed branch or of its neighbour during each capture
+    for (int variant = 0; variant < 4; variant++) begin
+      branch = random_range(0, 3);
+      stopping = (variant % 2 == 0) ? branch : model.source(branch);
+      trigger_capture(branch);
+      wait_core(random_range(40, 120));
+      for (int i = 0; i < 3; i++) begin
+        start = core_edge;
+        enable_in_traffic(stopping, 1'b0);
+        while (core_edge < start + random_range(40, 60)) @(negedge clk_core);
+        enable_in_traffic(stopping, 1'b1);
+        wait_core(random_range(60, 150));
+      end
+      finish_capture(branch, 8000.0);
+      check_capture_order(branch);
+    end
+    watch_runs = 4'h0;
+  endtask
+
+  // ENABLES AND STROBES RUN
+  int write_cycles = 0;                  // awvalid to bvalid of a register write, clk_core cycles
+
+  // Strobe timed against a write: distance cycles after its response is due. The write's
+  // samples and bookkeeping stay with the caller.
+  task automatic strobe_near_write(bit [15:0] address, bit [31:0] data, int distance, output int strobe_edge);
+    fork
+      host_write(address, data);
+      begin
+        while (axi_awvalid !== 1'b1) @(negedge clk_core);
+        wait_core(write_cycles + distance);
+        strobe(strobe_edge);
+      end
+    join
+  endtask
+
+  task automatic measure_write();
+    int from;
+    fork
+      host_write(ADDR_CAP_DELAY, 32'h0);
+      begin
+        while (axi_awvalid !== 1'b1) @(negedge clk_core);
+        from = core_edge;
+        while (axi_bvalid !== 1'b1) @(negedge clk_core);
+        write_cycles = core_edge - from;
+      end
+    join
+    $display("NOTE register write answered %0d cycles after its address", write_cycles);
+  endtask
+
+  // Slot pattern DUDD. A branch enabled by the host in a downlink slot takes no sample before the
+  // next strobe; that strobe starts an uplink slot here, so the branch starts at the one after.
+  // The previous-sample gains show a sample taken in between, even a zero one: the first output
+  // of the restored run then carries the wrong previous sample.
+  task automatic test_enable_strobe();
+    int strobe_edge;
+    int distance;
+    int taken_before;
+    int sent_before;
+    int first_after;
+    int stop_edge;
+
+    set_ctrl(4'h0, 1'b0);
+    write_set(4, 4'hF, GAINS_STRONG);
+    request_load(4, 4'hF);
+    wait_load_done(2000.0);
+    apply_load(4, 4'hF);
+    measure_write();
+    configure_tdd(16'hFFFD, 4);
+    set_ctrl(4'hF, 1'b1);
+    wait_core(STROBE_SPACING + 8);
+    data_mode = DATA_RANDOM;
+    stream_on = 4'hF;
+    watch_runs = 4'hF;
+
+    // Branch 1 off after a run, so its previous sample is a random one
+    strobe(strobe_edge);
+    wait_ns(200.0);
+    strobe(strobe_edge);
+    wait_drained(400.0);
+    set_ctrl(4'hD, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      wait_ns(real'(random_range(60, 120)));
+      strobe(strobe_edge);
+    end
+
+    // Enable written in slot 0, the uplink strobe from before the write takes effect to well after
+    taken_before = samples_taken[1];
+    sent_before = words_out[1];
+    for (distance = -8; distance <= 10; distance++) begin
+      wait_ns(real'(random_range(60, 120)));
+      enable_waiting[1] = 1'b1;
+      strobe_near_write(ADDR_CTRL, 32'h10F, distance, strobe_edge);
+      if (enable_waiting[1]) fail("bench: the uplink strobe came before the enable write");
+      wait_drained(400.0);
+      wait_ns(real'(random_range(20, 80)));
+      strobe(strobe_edge);
+      wait_ns(real'(random_range(150, 300)));
+      if (!transmits(1)) fail("bench: branch 1 not restored");
+      for (int i = 0; i < 2; i++) begin
+        strobe(strobe_edge);
+        wait_ns(real'(random_range(60, 120)));
+      end
+      strobe(strobe_edge);
+      wait_drained(400.0);
+      set_ctrl(4'hD, 1'b1);
+      for (int i = 0; i < 3; i++) begin
+        wait_ns(real'(random_range(60, 120)));
+        strobe(strobe_edge);
+      end
+    end
+    wait_drained(400.0);
+    if (samples_taken[1] - taken_before != words_out[1] - sent_before)
+      fail($sformatf("branch 1 took %0d samples over the enable sweep and sent %0d", samples_taken[1] - taken_before,
+                     words_out[1] - sent_before));
+    else $display("NOTE enable sweep: branch 1 took and sent %0d samples", samples_taken[1] - taken_before);
+
+    // Back in slot 0 with branch 1 off: enable it in uplink, where it applies at once
+    wait_ns(60.0);
+    strobe(strobe_edge);
+    set_ctrl(4'hF, 1'b1);
+    wait_ns(100.0);
+    strobe(strobe_edge);
+    wait_ns(200.0);
+    strobe(strobe_edge);
+    wait_ns(100.0);
+    strobe(strobe_edge);
+    wait_ns(200.0);
+
+    // Host clear a few cycles before a stopping strobe: branch 2 stops at the write
+    for (int round = 0; round < 4; round++) begin
+      distance = 2 + 2 * round;
+      fork
+        enable_in_traffic(2, 1'b0, 1'b1);
+        begin
+          while (axi_bvalid !== 1'b1) @(negedge clk_core);
+          wait_core(distance);
+          strobe(strobe_edge);
+        end
+      join
+      wait_drained(400.0);
+      set_ctrl(4'hF, 1'b1);
+      wait_ns(real'(random_range(50, 100)));
+      strobe(strobe_edge);
+      wait_ns(real'(random_range(150, 250)));
+      strobe(strobe_edge);
+      wait_ns(real'(random_range(60, 120)));
+      strobe(strobe_edge);
+      wait_ns(real'(random_range(100, 200)));
+    end
+
+    // TDD disabled a few cycles after a stopping strobe. The change waits until 32 cycles after
+    // the stop, so every branch's next run starts at least that far from its last one.
+    for (int round = 0; round < 3; round++) begin
+      strobe(stop_edge);
+      wait_core(3 + 5 * round);
+      for (int b = 0; b < 4; b++) begin
+        sent_edges[b].delete();
+        log_sent[b] = 1'b1;
+        band_from[b] = core_edge + 1;
+        band_to[b] = NEVER;
+        band_opening[b] = 1'b1;
+        band_previous[b] = model.previous[b];
+        open_window(b, core_edge + 1);
+      end
+      host_write(ADDR_CTRL, 32'h00F);
+      tdd_enabled = 1'b0;
+      slot_downlink = 1'b1;
+      while (core_edge < stop_edge + 2 + STROBE_SPACING + 8) @(negedge clk_core);
+      for (int b = 0; b < 4; b++) begin
+        band_to[b] = core_edge;
+        last_change_edge[b] = core_edge;
+      end
+      wait_ns(300.0);
+      for (int b = 0; b < 4; b++) begin
+        log_sent[b] = 1'b0;
+        first_after = NEVER;
+        foreach (sent_edges[b][i]) if (sent_edges[b][i] > stop_edge + 1 && sent_edges[b][i] < first_after)
+          first_after = sent_edges[b][i];
+        if (first_after == NEVER) fail($sformatf("branch %0d did not start after TDD was disabled", b));
+        else if (first_after - stop_edge < STROBE_SPACING)
+          fail($sformatf("branch %0d took a sample %0d cycles after the stopping strobe, TDD disabled too early", b,
+                         first_after - stop_edge));
+      end
+
+      // TDD enabled a few cycles after the host starts branch 2, and a strobe soon after. The
+      // TDD enable waits until 32 cycles after the start, so the strobe is not a slot strobe
+      // and the first slot strobe after it starts slot 0.
+      host_write(ADDR_TDD_PATTERN, 32'h3FFFD);
+      enable_in_traffic(2, 1'b0, 1'b1);
+      wait_core(STROBE_SPACING + random_range(0, 20));
+      enable_in_traffic(2, 1'b1, 1'b1);
+      fork
+        host_write(ADDR_CTRL, 32'h10F);
+        begin
+          while (axi_awvalid !== 1'b1) @(negedge clk_core);
+          while (axi_bvalid !== 1'b1) @(negedge clk_core);
+          wait_core(3 + round);
+          strobe(strobe_edge);
+        end
+      join
+      while (core_edge < last_change_edge[2] + STROBE_SPACING + 4) @(negedge clk_core);
+      tdd_enabled = 1'b1;
+      tdd_index = 0;
+      check_register(ADDR_TDD_STATUS, 32'h1F, 32'h10);
+      wait_ns(100.0);
+      set_ctrl(4'hF, 1'b1);
+      wait_ns(100.0);
+      strobe(strobe_edge);
+      wait_ns(200.0);
+    end
+    watch_runs = 4'h0;
+  endtask
+
+  // HOST PORT AT A CORE RESET RUN
+  // The monitor counts handshakes from the values just before each clk_axi edge.
+  int        axi_edges = 0;
+  int        aw_handshakes = 0;
+  int        w_handshakes = 0;
+  int        ar_handshakes = 0;
+  int        b_handshakes = 0;
+  int        r_handshakes = 0;
+  int        aw_edge = 0;
+  int        w_edge = 0;
+  int        ar_edge = 0;
+  bit [1:0]  last_bresp = 2'b00;
+  bit [1:0]  last_rresp = 2'b00;
+  bit [31:0] last_rdata = 32'h0;
+  bit        watch_reset_ready = 1'b0;
+
+  always @(posedge clk_axi) begin
+    axi_edges++;
+    if (axi_awvalid && axi_awready === 1'b1) begin
+      aw_handshakes++;
+      aw_edge = axi_edges;
+    end
+    if (axi_wvalid && axi_wready === 1'b1) begin
+      w_handshakes++;
+      w_edge = axi_edges;
+    end
+    if (axi_arvalid && axi_arready === 1'b1) begin
+      ar_handshakes++;
+      ar_edge = axi_edges;
+    end
+    if (axi_bvalid === 1'b1 && axi_bready) begin
+      b_handshakes++;
+      last_bresp = axi_bresp;
+    end
+    if (axi_rvalid === 1'b1 && axi_rready) begin
+      r_handshakes++;
+      last_rresp = axi_rresp;
+      last_rdata = axi_rdata;
+    end
+    if (watch_reset_ready && rst_core_n === 1'b0
+        && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+      fail($sformatf("AXI ready high at a clk_axi edge during the core reset (aw %b w %b ar %b)", axi_awready,
+                     axi_wready, axi_arready));
+  end
+
+  always @(negedge clk_core) begin
+    if (watch_reset_ready && rst_core_n === 1'b0
+        && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+      fail("AXI ready high during the core reset");
+  end
+
+  // Core reset at the current instant, with the bench's view of the branches
+  task automatic core_reset_now();
+    rst_core_n = 1'b0;
+    reset_grace = 4'hF;
+    for (int b = 0; b < 4; b++) close_window(b, core_edge);
+    #(SETTLE_NS);
+    if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
+      fail("AXI ready still high after rst_core_n fell");
+    #(3.0);
+    for (int b = 0; b < 4; b++) realign_begin(b);
+    reset_grace = 4'h0;
+  endtask
+
+  // Release just after a clk_core falling edge, at either phase of clk_axi
+  task automatic core_release_now();
+    wait_core(random_range(0, 1));
+    @(negedge clk_core);
+    reset_bench_state();
+    forget_fifo_words();
+    for (int b = 0; b < 4; b++) open_window(b, core_edge + 1);
+    rst_core_n = 1'b1;
+    for (int b = 0; b < 4; b++) realign_end(b, core_edge + 1);
+  endtask
+
+  task automatic wait_handshakes(ref int count, input int target, input int ticks);
+    for (int i = 0; i < ticks && count < target; i++) axi_tick();
+  endtask
+
+  task automatic test_axi_core_reset();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [1:0]  held;
+    bit        write;
+    int        aw_before;
+    int        w_before;
+    int        ar_before;
+    int        b_before;
+    int        r_before;
+    int        released_at;
+    int        kind;
+    int        guard;
+    int        hold;
+    string     what;
+
+    set_ctrl(4'h0, 1'b0);
+    wait_drained(400.0);
+    watch_reset_ready = 1'b1;
+
+    // Case A: readies up, core reset before the edge that would take the write
+    for (int trial = 0; trial < 6; trial++) begin
+      value = 32'(random_range(1, 4095));
+      axi_acquire();
+      aw_before = aw_handshakes;
+      w_before = w_handshakes;
+      b_before = b_handshakes;
+      axi_tick();
+      axi_awaddr = ADDR_CAP_DELAY;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      guard = 0;
+      do begin
+        axi_tick();
+        #(SETTLE_NS);
+        guard++;
+      end while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && guard < 100);
+      if (aw_handshakes != aw_before) fail("bench: the write was taken before its readies were seen");
+      #(real'(random_range(5, 130)) / 100.0 * period_ns);
+      core_reset_now();
+      wait_core(random_range(5, 25));
+      if (aw_handshakes != aw_before || w_handshakes != w_before)
+        fail($sformatf("write taken during the core reset (trial %0d)", trial));
+      core_release_now();
+      released_at = axi_edges;
+      while (aw_handshakes == aw_before || w_handshakes == w_before) begin
+        axi_tick();
+        if (aw_handshakes != aw_before) axi_awvalid = 1'b0;
+        if (w_handshakes != w_before) axi_wvalid = 1'b0;
+        if (axi_edges > released_at + 40) break;
+      end
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      if (aw_handshakes == aw_before || w_handshakes == w_before)
+        fail("write presented through a core reset not taken after the release");
+      else if (aw_edge > released_at && (aw_edge - released_at != 4 || w_edge - released_at != 4))
+        fail($sformatf("write presented through a core reset taken at clk_axi edges %0d and %0d after the release, %s",
+                       aw_edge - released_at, w_edge - released_at, "expected the fourth"));
+      wait_handshakes(b_handshakes, b_before + 1, 200);
+      repeat (20) axi_tick();
+      if (b_handshakes - b_before != 1)
+        fail($sformatf("write across a core reset answered %0d times (case A, trial %0d)", b_handshakes - b_before,
+                       trial));
+      else if (last_bresp != RESP_OKAY) fail($sformatf("write taken after the core reset answered %0d", last_bresp));
+      axi_lock = 1'b0;
+      check_register(ADDR_CAP_DELAY, 32'hFFF, value);
+    end
+
+    // Case B: transfer taken, core reset before its response. One response, OKAY or SLVERR.
+    for (int trial = 0; trial < 12; trial++) begin
+      kind = trial % 4;
+      write = kind == 0 || kind == 2;
+      case (kind)
+        0: what = "register write";
+        1: what = "register read";
+        2: what = "table write";
+        default: what = "capture read";
+      endcase
+      axi_acquire();
+      aw_before = aw_handshakes;
+      w_before = w_handshakes;
+      ar_before = ar_handshakes;
+      b_before = b_handshakes;
+      r_before = r_handshakes;
+      axi_tick();
+      if (write) begin
+        axi_awaddr = (kind == 0) ? ADDR_CAP_DELAY : table_address(1, 7, random_range(0, 31), random_range(0, 3));
+        axi_wdata = random_word();
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+      end else begin
+        axi_araddr = (kind == 1) ? ADDR_ID : ADDR_CAP_ACT + 16'(4 * random_range(0, 1023));
+        axi_arvalid = 1'b1;
+      end
+      guard = 0;
+      while ((axi_awvalid || axi_wvalid || axi_arvalid) && guard < 100) begin
+        axi_tick();
+        if (aw_handshakes != aw_before) axi_awvalid = 1'b0;
+        if (w_handshakes != w_before) axi_wvalid = 1'b0;
+        if (ar_handshakes != ar_before) axi_arvalid = 1'b0;
+        guard++;
+      end
+      repeat (trial / 4) axi_tick();
+      #(real'(random_range(5, 130)) / 100.0 * period_ns);
+      if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
+        $display("NOTE %s answered before the core reset, %0d clk_axi cycles after it was taken", what, trial / 4);
+      core_reset_now();
+      wait_core(random_range(5, 25));
+      core_release_now();
+      if (write) wait_handshakes(b_handshakes, b_before + 1, 200);
+      else wait_handshakes(r_handshakes, r_before + 1, 200);
+      repeat (30) axi_tick();
+      if (write && b_handshakes - b_before != 1)
+        fail($sformatf("%s taken before a core reset answered %0d times", what, b_handshakes - b_before));
+      else if (!write && r_handshakes - r_before != 1)
+        fail($sformatf("%s taken before a core reset answered %0d times", what, r_handshakes - r_before));
+      else if (write && last_bresp != RESP_OKAY && last_bresp != RESP_SLVERR)
+        fail($sformatf("%s across a core reset answered %0d", what, last_bresp));
+      else if (!write && last_rresp == RESP_SLVERR && last_rdata != 32'h0)
+        fail($sformatf("%s across a core reset answered SLVERR with data %08h", what, last_rdata));
+      else if (!write && kind == 1 && last_rresp == RESP_OKAY && last_rdata != 32'h4C44_5031)
+        fail($sformatf("ID read across a core reset gave %08h", last_rdata));
+      else if (!write && last_rresp != RESP_OKAY && last_rresp != RESP_SLVERR)
+        fail($sformatf("%s across a core reset answered %0d", what, last_rresp));
+      else $display("NOTE %s taken before a core reset answered %0d", what, write ? last_bresp : last_rresp);
+      axi_lock = 1'b0;
+    end
+
+    // Case C: response waiting for bready or rready when the core reset comes
+    for (int trial = 0; trial < 4; trial++) begin
+      write = trial % 2 == 0;
+      axi_acquire();
+      aw_before = aw_handshakes;
+      w_before = w_handshakes;
+      ar_before = ar_handshakes;
+      b_before = b_handshakes;
+      r_before = r_handshakes;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_tick();
+      if (write) begin
+        axi_awaddr = ADDR_CAP_DELAY;
+        axi_wdata = 32'h0000_0123;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+      end else begin
+        axi_araddr = ADDR_ID;
+        axi_arvalid = 1'b1;
+      end
+      guard = 0;
+      while (axi_bvalid !== 1'b1 && axi_rvalid !== 1'b1 && guard < 200) begin
+        axi_tick();
+        if (aw_handshakes != aw_before) axi_awvalid = 1'b0;
+        if (w_handshakes != w_before) axi_wvalid = 1'b0;
+        if (ar_handshakes != ar_before) axi_arvalid = 1'b0;
+        guard++;
+      end
+      held = write ? axi_bresp : axi_rresp;
+      data = axi_rdata;
+      repeat (random_range(0, 3)) axi_tick();
+      #(real'(random_range(5, 130)) / 100.0 * period_ns);
+      core_reset_now();
+      hold = random_range(5, 25);
+      for (int i = 0; i < hold; i++) begin
+        @(negedge clk_core);
+        if (!axi_bready && !axi_rready && (write ? axi_bvalid : axi_rvalid) !== 1'b1) begin
+          fail($sformatf("%s fell during the core reset with %s low", write ? "bvalid" : "rvalid",
+                         write ? "bready" : "rready"));
+          break;
+        end
+        if (!axi_bready && !axi_rready && ((write ? axi_bresp : axi_rresp) !== held || (!write && axi_rdata !== data)))
+          fail("response changed during the core reset while it waited");
+        if (trial >= 2 && i == 3) begin
+          axi_bready = 1'b1;
+          axi_rready = 1'b1;
+        end
+      end
+      core_release_now();
+      repeat (4) axi_tick();
+      if (trial < 2 && (write ? axi_bvalid : axi_rvalid) !== 1'b1)
+        fail($sformatf("%s fell after the core reset before the host took it", write ? "bvalid" : "rvalid"));
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      repeat (30) axi_tick();
+      if (write && b_handshakes - b_before != 1)
+        fail($sformatf("write response held through a core reset taken %0d times", b_handshakes - b_before));
+      if (!write && r_handshakes - r_before != 1)
+        fail($sformatf("read response held through a core reset taken %0d times", r_handshakes - r_before));
+      if (!write && r_handshakes - r_before == 1 && (last_rresp != held || last_rdata != data))
+        fail($sformatf("read response held through a core reset changed to %0d, %08h", last_rresp, last_rdata));
+      axi_lock = 1'b0;
+    end
+
+    watch_reset_ready = 1'b0;
+    check_register(ADDR_ID, 32'hFFFF_FFFF, 32'h4C44_5031);
+    host_write(ADDR_CAP_DELAY, 32'h0000_0321);
+    check_register(ADDR_CAP_DELAY, 32'hFFF, 32'h321);
+  endtask
+
   // RUN SELECTION
   initial begin : watchdog
     forever begin
@@ -3559,14 +4287,67 @@ module lemhi_tb;
     end
   end
 
+  // A run may list several tests joined by '+', each after a full reset. The random numbers
+  // follow the first name, so the first test runs as it does alone.
+  string test_list [$];
+  int    test_turn = 0;
+
+  function automatic void split_test_names();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit selected(string name);
+    foreach (test_list[i]) if (test_list[i] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic take_turn(string name);
+    while (test_list[test_turn] != name) #(10.0);
+    if (test_list.size() > 1) $display("NOTE %0.3f ns: test %s starts", $realtime, name);
+  endtask
+
+  // Checks of a finished test, then the bench's defaults and a full reset for the next one
+  task automatic end_turn();
+    int total;
+    if (test_turn + 1 >= test_list.size()) finish_run();
+    stream_on = 4'h0;
+    wait_drained(3000.0);
+    check_underrun_counters(total);
+    if (latency_spread() != 0)
+      fail($sformatf("a branch moved by %0d converter cycles between runs in test %s", latency_spread(),
+                     test_list[test_turn]), 1'b1);
+    data_mode = DATA_RANDOM;
+    present_outside = 1'b0;
+    close_strobes = 1'b0;
+    clock_kept = 4'h0;
+    enable_waiting = 4'h0;
+    mute_window = 4'h0;
+    response_stall = 0;
+    set_valid_mode(VALID_LOCKED);
+    set_loop_delay(40);
+    apply_reset();
+    test_turn++;
+  endtask
+
   initial begin : main
     bit [31:0] name_hash;
+    string     first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
-    if (test_name == "realign") watchdog_ns = 500000.0;
+    split_test_names();
+    watchdog_ns = 0.0;
+    foreach (test_list[i]) watchdog_ns += (test_list[i] == "realign") ? 500000.0 : 200000.0;
+    first = test_list[0];
     name_hash = 32'h811C_9DC5;
-    for (int i = 0; i < test_name.len(); i++) name_hash = (name_hash ^ 32'(test_name[i])) * 32'h0100_0193;
+    for (int i = 0; i < first.len(); i++) name_hash = (name_hash ^ 32'(first[i])) * 32'h0100_0193;
     random_state = name_hash ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0) random_state = 32'h1;
     for (int b = 0; b < 4; b++) dac_phase[b] = real'(random_range(0, 999)) / 1000.0 * DAC_PERIOD_NS;
@@ -3585,10 +4366,13 @@ module lemhi_tb;
     set_loop_delay(40);
     apply_reset();
     test_ready = 1'b1;
-    if (!(test_name inside {"workload", "datapath", "loads", "capture", "estimator", "fifo", "resets_core",
-                            "resets_other", "strobes", "host", "realign", "dac_stop"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    foreach (test_list[i]) begin
+      if (!(test_list[i] inside {"workload", "datapath", "loads", "capture", "estimator", "fifo", "resets_core",
+                                 "resets_other", "strobes", "host", "realign", "dac_stop", "xbar_stop",
+                                 "capture_stop", "enable_strobe", "axi_core_reset"})) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        finish_run();
+      end
     end
   end
 
@@ -3601,97 +4385,145 @@ module lemhi_tb;
 
   initial begin : run_workload
     wait_ready();
-    if (test_name == "workload") begin
+    if (selected("workload")) begin
+      take_turn("workload");
       test_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_datapath
     wait_ready();
-    if (test_name == "datapath") begin
+    if (selected("datapath")) begin
+      take_turn("datapath");
       test_datapath();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_loads
     wait_ready();
-    if (test_name == "loads") begin
+    if (selected("loads")) begin
+      take_turn("loads");
       test_loads();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_capture
     wait_ready();
-    if (test_name == "capture") begin
+    if (selected("capture")) begin
+      take_turn("capture");
       test_capture();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_estimator
     wait_ready();
-    if (test_name == "estimator") begin
+    if (selected("estimator")) begin
+      take_turn("estimator");
       test_estimator();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_fifo
     wait_ready();
-    if (test_name == "fifo") begin
+    if (selected("fifo")) begin
+      take_turn("fifo");
       test_fifo();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_resets_core
     wait_ready();
-    if (test_name == "resets_core") begin
+    if (selected("resets_core")) begin
+      take_turn("resets_core");
       test_resets_core();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_resets_other
     wait_ready();
-    if (test_name == "resets_other") begin
+    if (selected("resets_other")) begin
+      take_turn("resets_other");
       test_resets_other();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_strobes
     wait_ready();
-    if (test_name == "strobes") begin
+    if (selected("strobes")) begin
+      take_turn("strobes");
       test_strobes();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_host
     wait_ready();
-    if (test_name == "host") begin
+    if (selected("host")) begin
+      take_turn("host");
       test_host();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_realign
     wait_ready();
-    if (test_name == "realign") begin
+    if (selected("realign")) begin
+      take_turn("realign");
       test_realign();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin : run_dac_stop
     wait_ready();
-    if (test_name == "dac_stop") begin
+    if (selected("dac_stop")) begin
+      take_turn("dac_stop");
       test_dac_stop();
-      finish_run();
+      end_turn();
+    end
+  end
+
+  initial begin : run_xbar_stop
+    wait_ready();
+    if (selected("xbar_stop")) begin
+      take_turn("xbar_stop");
+      test_xbar_stop();
+      end_turn();
+    end
+  end
+
+  initial begin : run_capture_stop
+    wait_ready();
+    if (selected("capture_stop")) begin
+      take_turn("capture_stop");
+      test_capture_stop();
+      end_turn();
+    end
+  end
+
+  initial begin : run_enable_strobe
+    wait_ready();
+    if (selected("enable_strobe")) begin
+      take_turn("enable_strobe");
+      test_enable_strobe();
+      end_turn();
+    end
+  end
+
+  initial begin : run_axi_core_reset
+    wait_ready();
+    if (selected("axi_core_reset")) begin
+      take_turn("axi_core_reset");
+      test_axi_core_reset();
+      end_turn();
     end
   end
 
