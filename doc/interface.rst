@@ -444,7 +444,7 @@ answers SLVERR (``0b10``) and changes nothing.
      - 6:0
      - RW
      - 0
-     - keeps a region's clock on: bits 3:0 branches, 4 estimator, 5 capture, 6 loader
+     - keeps a region's clock on, except for the one edge that every region misses at a stopping strobe: bits 3:0 branches, 4 estimator, 5 capture, 6 loader
    * - ``0x001C``
      - ``REGION_STATUS``
      - 6:0

@@ -454,11 +454,13 @@ branch then transmits from that strobe if it starts a downlink slot, and from
 the next restoring strobe otherwise, and no sample is taken before it.
 Clearing an enable bit, or any change while the state is uplink, needs no
 strobe, since no strobe can change that branch's transmit state again within
-the spacing. The TDD enable bit takes effect only in a cycle in which no
-branch's transmit state changes and the ones that a strobe or leaving TDD
-would change have been steady for 32 cycles. Entering TDD therefore waits up
-to 32 cycles after a branch starts to transmit, and strobes before it are
-ignored as with TDD off.
+the spacing. The TDD enable bit takes effect only once the branches that it
+could reverse have kept their transmit state for 32 cycles: entering TDD
+waits until every branch that transmits has done so for 32 cycles (a strobe
+could stop it at once), and leaving TDD waits until every enabled branch that
+does not transmit stopped 32 cycles ago (leaving starts it at once). A branch
+that stops in the same cycle does not hold it back. Strobes before TDD takes
+effect are ignored, as with TDD off.
 
 Work requests:
 
