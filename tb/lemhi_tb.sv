@@ -1059,6 +1059,28 @@ module lemhi_tb;
   int axi_timeout = 3000;
   int response_stall = 0;           // clk_axi cycles bready and rready stay low
 
+  // IDLE CHANNEL VALUES
+  // Address, data and strobes take a new value at every clk_core falling edge at which their
+  // valid is low, so that the block must register them at the handshake. They have their own
+  // generator, so that the numbers that the tests draw do not depend on them.
+  bit [31:0] idle_state = 32'h6A09_E667;
+
+  function automatic bit [31:0] idle_word();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (!axi_awvalid) axi_awaddr = 16'(idle_word());
+    if (!axi_wvalid) begin
+      axi_wdata = idle_word();
+      axi_wstrb = 4'(idle_word());
+    end
+    if (!axi_arvalid) axi_araddr = 16'(idle_word());
+  end
+
   task automatic axi_tick();
     @(posedge clk_axi);
     @(negedge clk_core);
@@ -4141,6 +4163,46 @@ module lemhi_tb;
       else if (last_bresp != RESP_OKAY) fail($sformatf("write taken after the core reset answered %0d", last_bresp));
       axi_lock = 1'b0;
       check_register(ADDR_CAP_DELAY, 32'hFFF, value);
+    end
+
+    // Case A, read: arready up, core reset before the edge that would take the read
+    for (int trial = 0; trial < 6; trial++) begin
+      axi_acquire();
+      ar_before = ar_handshakes;
+      r_before = r_handshakes;
+      axi_tick();
+      axi_araddr = ADDR_ID;
+      axi_arvalid = 1'b1;
+      guard = 0;
+      do begin
+        axi_tick();
+        #(SETTLE_NS);
+        guard++;
+      end while (axi_arready !== 1'b1 && guard < 100);
+      if (ar_handshakes != ar_before) fail("bench: the read was taken before its ready was seen");
+      #(real'(random_range(5, 130)) / 100.0 * period_ns);
+      core_reset_now();
+      wait_core(random_range(5, 25));
+      if (ar_handshakes != ar_before) fail($sformatf("read taken during the core reset (trial %0d)", trial));
+      core_release_now();
+      released_at = axi_edges;
+      while (ar_handshakes == ar_before) begin
+        axi_tick();
+        if (axi_edges > released_at + 40) break;
+      end
+      axi_arvalid = 1'b0;
+      if (ar_handshakes == ar_before) fail("read presented through a core reset not taken after the release");
+      else if (ar_edge - released_at != 4)
+        fail($sformatf("read presented through a core reset taken at clk_axi edge %0d after the release, %s",
+                       ar_edge - released_at, "expected the fourth"));
+      wait_handshakes(r_handshakes, r_before + 1, 200);
+      repeat (20) axi_tick();
+      if (r_handshakes - r_before != 1)
+        fail($sformatf("read across a core reset answered %0d times (case A, trial %0d)", r_handshakes - r_before,
+                       trial));
+      else if (last_rresp != RESP_OKAY) fail($sformatf("read taken after the core reset answered %0d", last_rresp));
+      else check_word("ID read taken after the core reset", last_rdata, 32'h4C44_5031);
+      axi_lock = 1'b0;
     end
 
     // Case B: transfer taken, core reset before its response. One response, OKAY or SLVERR.
