@@ -1083,7 +1083,7 @@ RTL freeze
 The RTL of both levels was frozen at commit 5ec912e. The first layout of
 both levels (runs 006 to 010) was built from it. From there on an RTL change
 needs a reason from a report, a review finding or a failing test, and the run
-record that follows names it. Two changes have been made since:
+record that follows names it. Three changes have been made since:
 
 - DR-21: the capture control's view of the ``clk_orx`` side's reset is
   released through that side's own synchronized reset (``rtl/`` and the
@@ -1098,6 +1098,15 @@ record that follows names it. Two changes have been made since:
   the top's register file, estimator and lane logic, and run 020 is the first
   layout of both levels built from it. Synthesis gives 56,800 partition cells
   against 57,362 before.
+- Three port defects, each shown by a bench test that failed before the
+  change (``xbar_stop``, ``capture_stop``, ``enable_strobe`` and
+  ``axi_core_reset``): a branch that stopped alone missed one edge against
+  the regions that kept running, a host enable close before a stopping
+  strobe changed a transmit state twice within 32 cycles, and the core reset
+  reset the AXI side. The changes lie in ``clock_regions``,
+  ``axi_lite_slave`` and the top's reset synchronizers (Clock regions and
+  TDD, Resets). The partition is unchanged, and run 035 is the first layout
+  of the top built from them.
 
 The outline follows the utilizations. From the frozen RTL the partitions
 were 81.216 x 150.390 um (12,214 um2 each) and the top 430.704 x 204.930 um
