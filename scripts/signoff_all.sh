@@ -16,11 +16,20 @@ mkdir -p build/signoff
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
 
+# A signoff run exits 0 for SIGNOFF OPEN and PARTIAL too, so its step passes
+# only on a SIGNOFF PASS line.
+signed_off() {
+  "$@" && tail -n 1 "build/signoff/$name.log" | grep -q '^SIGNOFF PASS'
+}
+
 step() {
   local name=$1
   shift
   local started=$SECONDS
   echo "=== $name started at $(date -u +%H:%M:%S)"
+  if [ "$1" = signoff ]; then
+    set -- signed_off "$@"
+  fi
   if "$@" > "build/signoff/$name.log" 2>&1; then
     echo pass > "$status_dir/$name"
     echo "pass $name ($((SECONDS - started)) s)"
