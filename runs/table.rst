@@ -527,3 +527,23 @@ standard-cell area in um2.
      -
      - 0
      - 4,130
+   * - 035
+     - 2f55232
+     - dpd_branch
+     - the partition's RTL unchanged by the port mends, built once on a new machine; final stage, extracted, SS / FF; SIGNOFF PASS, 28 passed, within ``make signoff``; final netlist equal to release 1.0's
+     - +11.5
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 7,351
+   * - 035
+     - 2f55232
+     - lemhi_dpd
+     - the port mends: ``make signoff`` over the partition built before it; global route -70.1, ECO -32.3 on its estimate and -54.7 extracted, threshold stage stopped after 16 swaps; final stage, extracted; SIGNOFF FAIL, 27 passed, failed slack, electrical, record; own checks 12 pass, flat timing, clock plan and utilization fail
+     - -55.3
+     - -895.9
+     - -5.8 (SS)
+     -
+     - 0
+     - 4,189

@@ -11,33 +11,49 @@ controller that stops seven `clk_core` clock regions in uplink slots. The
 block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 `clk_dac3` and `clk_orx`.
 
-**Release 1.0 is the build of commit 3b25d52 in run 033.** `make signoff`
-from a clean clone of that commit, on a new machine with an empty build
-folder, gave **SIGNOFF PASS at both levels** (`dpd_branch`: 28 checks;
-`lemhi_dpd`: 30 checks, the record judged at both), and `signoff run
---release` on each level of the same build gave SIGNOFF PASS as well. Later
-commits change only documents, the run records, the pending list's own
-rows, one bench run (the host run's slip order) and the RTL-only FIFO
-monitor's idle-gate check (run 034), none of which changes the design, its
-netlists or its layout. The run used `signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the
-asap7 platform of OpenROAD-flow-scripts; its record is in `runs/`
-(run 033), and the hand-off set is what `make handoff` collects from that
-build (see Hand-off below and `doc/integration.rst`).
+**The current RTL is signed off at the partition and not at the top.**
+It mends three port defects of release 1.0: a branch that stopped alone
+missed one clock edge against the regions that kept running (its last
+crossbar products and the actuator capture paired the wrong samples), a
+host enable close before a stopping strobe changed a transmit state twice
+within 32 cycles and lost samples, and `rst_core_n` reset the AXI side,
+which took a transfer at the first edge of the reset and dropped
+transfers and responses. Each has a bench test that fails before the mend
+(runs/035). Run 035 laid the mended RTL out at eight threads: the
+partition, whose RTL is unchanged, gave **SIGNOFF PASS** (28 checks, the
+record judged, the same final netlist as release 1.0), and the top
+missed timing: setup -55.3 ps and hold -5.8 ps at SS after its threshold
+stage, SIGNOFF FAIL with 27 checks passed (slack, electrical and record
+fail).
+Until the top closes, `make signoff` at this commit does not pass.
 
-What release 1.0 does not meet, each listed in `signoff/pending` with its
-figure, cause and the attempts behind it:
-- the clock plan's partition pin spread (`clock-budget-top`): 14.5 ps at
-  SS and 17.7 ps at FF against 10 ps (run 033), the far partition's trunk
-  about 12 ps late from the tree stage on; `make clock-plan` fails on it;
-- the top's utilization (`utilization-top`): 35.7% against 52%, set by the
-  outline's two floors; `make utilization` fails on it;
+**Release 1.0 is the build of commit 3b25d52 in run 033**, the last build
+signed off at both levels and without the mends above. `make signoff` from
+a clean clone of that commit, on a new machine with an empty build folder,
+gave SIGNOFF PASS at both levels (`dpd_branch`: 28 checks; `lemhi_dpd`: 30
+checks, the record judged at both), and `signoff run --release` on each
+level of the same build gave SIGNOFF PASS as well. It used `signoff` 1.6d,
+OpenROAD 26Q2 and Yosys 0.69 with the asap7 platform of
+OpenROAD-flow-scripts; its record is in `runs/` (run 033), and the hand-off
+set is what `make handoff` collects from that build (see Hand-off below
+and `doc/integration.rst`). The figures in the table below are run 035's
+where the row names it and release 1.0's elsewhere.
+
+Open, each listed in `signoff/pending` with its figure, cause and the
+attempts behind it:
+- the top's setup and hold after the mends (run 035: setup -55.3 ps and
+  hold -5.8 ps at SS), with the estimator's clock taps late from the tree
+  stage on;
+- the clock plan's partition pin spread (`clock-budget-top`): 12.1 ps at
+  SS and 15.6 ps at FF against 10 ps (run 035), and the top's flops up to
+  363.0 ps against 350 ps; `make clock-plan` fails on it;
+- the top's utilization (`utilization-top`): 35.9% against 52% (run 035),
+  set by the outline's two floors; `make utilization` fails on it;
 - the threshold stage's setup margin at the top (`setup-margin-top`):
-  +4.64 ps against its 20 ps goal; signoff's slack check (0 ps) passes.
+  release 1.0 reached +4.64 ps against its 20 ps goal.
 
-The bench also leaves mutants alive, within signoff's bars: four of the top
-after run 034 (one of them, which no port shows, caught by the RTL-only
-FIFO monitor instead) and two of the partition (listed under Known
-weaknesses below).
+The bench also leaves mutants alive, within signoff's bars (listed under
+Known weaknesses below).
 
 ![lemhi_dpd floorplan](doc/images/lemhi_dpd_map.png)
 
@@ -55,6 +71,11 @@ gds=build/handoff/lemhi_dpd.gds -rd png=doc/images/lemhi_dpd_final.png -rd
 width=1600`); at this scale the rows of cells and fill show as one colour,
 with the SRAMs' pins and the routing between them in the north band.
 
+![lemhi_dpd layout, run 035](doc/images/lemhi_dpd_run035.png)
+
+The top of run 035 (the port mends, timing not closed), drawn the same way
+from the GDS that `make handoff` collected from that build.
+
 The RTL changed after the freeze for review finding DR-16: each branch's
 converter FIFO is indexed by time, so its latency from the transmit port to
 the converter is the same in every downlink run until a realignment (the
@@ -67,40 +88,42 @@ reset.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func), hold +7.6 ps, the same final netlist as runs 027 to 031 | 033, 3b25d52 |
-| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` from a clean clone, and with `signoff run --release` | 033, 3b25d52 |
-| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +4.64 ps (func, the estimator multiplier's `re_im_high[15]`), hold +3.09 ps at FF; the 20 ps margin is missed (`setup-margin-top`) | 033, 3b25d52 |
-| routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock, DRC, LVS, slack, clocks, crossings, rtl, equivalence, IR, gate simulation, mutants, levels and the record among them), within `make signoff` from a clean clone, and with `signoff run --release` | 033, 3b25d52 |
-| `make signoff` from a clean checkout | every step passes | 14 of 16 steps pass (both layouts, both signoff runs, scan shift, flat timing, power ratio, SLVT share, four-state, latency, hand-off, hand-off comparison, IR spread, IR split); the clock plan (partition pins) and utilization fail, both listed; 14,801 s at eight threads | 033, 3b25d52 |
-| latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run (0.98 on the workload and 1.97 in the fifo run before) | bench on RTL, ca3dbe2 |
-| FIFO word timing | read at least 3 converter cycles after its write and before its rewrite | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +11.5 ps (func) and hold +7.6 ps on signoff's extraction (release 1.0's run 033 read +3.3 ps and +7.6 ps); the partition's RTL is unchanged by the port mends, and its final netlist is release 1.0's | 035, 2f55232 |
+| whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff` | 035, 2f55232 |
+| routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | missed: setup -55.3 ps (func, the estimator multiplier's `re_re_high[20]`, 43 endpoints), hold -5.8 ps at SS and -1.2 ps at TT on one scan input, +0.9 ps at FF; release 1.0 had +4.64 ps and +3.09 ps (run 033) | 035, 2f55232 |
+| routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: slack, electrical (the `clk_orx` tap's clone at 468.6 ps slew against 320 ps) and record (setup slack and wire length moved); release 1.0: SIGNOFF PASS, 30 checks (run 033, 3b25d52) | 035, 2f55232 |
+| `make signoff` | every step passes | 12 of 16 steps pass (both layouts, the partition's signoff run, scan shift, power ratio, SLVT share, four-state, latency, hand-off, hand-off comparison, IR spread, IR split); the top's signoff run, flat timing, the clock plan and utilization fail; 11,021 s at eight threads over the partition built before it | 035, 2f55232 |
+| latency between branches across downlink runs | constant (DR-16) | spread 0.00 converter cycles in every bench run | signoff's bench in run 035, 2f55232 |
+| FIFO word timing | read at least 3 converter cycles after its write and before its rewrite (the monitor's bound; the specification derives 2.4 and 3.6) | least 4.06 after a write and 5.14 before the next (fifo run), 6.09 and 7.71 (workload) | `make fifo-timing`, ca3dbe2 |
 | `clk_dac` idle gate of each FIFO | closes once the FIFO has drained (within 32 converter cycles of known idle) and stays closed through the idle | closed 24 times in each of the four FIFOs in the fifo run and 2 times on the workload, never late (the 32-cycle bound is the monitor's, twice the FIFO's depth); `make fifo-gate-fault` (the read side leaving its closed state while idle) fails it | `make fifo-timing`, run 034 |
-| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 182.9 to 197.4 ps at SS (14.5 ps apart), 17.7 ps apart at FF, on the final extraction after the threshold stage's trim (missed, `clock-budget-top`); the tree stage put them at 181.8 to 192.1 ps (run 029); the partition flops at 339.6 to 380.6 ps lie past their 375 ps budget (limit 595 ps) | `make clock-plan` in run 033, 3b25d52 |
-| top `clk_core` flops | 285 to 350 ps (limit 350) | 297.0 to 334.8 ps at SS on the final extraction (175.8 to 223.2 ps at FF) | `make clock-plan` in run 033, 3b25d52 |
-| partition `clk_core` tree from its pin, skew | 150 to 210 ps, 60 ps | 156.2 to 190.2 ps, 23.5 ps within each partition (SS, in the top) | `make clock-plan` in run 033, 3b25d52 |
-| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 37.7 ps, 83.5 ps at SS; 47.5 ps, 74.5 ps at FF | `make clock-plan` in run 033, 3b25d52 |
-| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 154.1 ps, 17.8 ps (SS) | `make clock-plan` in run 033, 3b25d52 |
-| `clk_axi` flops against their `clk_core` partners | within 80 ps | 6.8 ps at SS, 19.9 ps at FF | `make clock-plan` in run 033, 3b25d52 |
-| converter underruns on the workload | 0 | 0 | signoff's bench in run 033, 3b25d52 |
-| dropped samples on the workload | 0 | 0 | signoff's bench in run 033, 3b25d52 |
-| estimator cycles per sample | at most 9 | 9.000 | signoff's bench in run 033, 3b25d52 |
-| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency` in run 033, 3b25d52 |
-| crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 033, 3b25d52 |
-| idle ratio per region on the workload | reported | branches 0.327 each, estimator 0.061, capture 0.064, loader 0.259 on the workload whose uplink slot carries a table load, an estimation pass and host accesses (`doc/clock_plan.rst`) | `make clock-plan` in run 033, 3b25d52 |
-| partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,630 synthesized, 62,083 routed at `TABLE_DEPTH` 16 | 033, 3b25d52 |
-| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 26,914 synthesized (flat), 36,448 routed | 033, 3b25d52 |
-| partition utilization | 58% | 63.0% routed | signoff in run 033, 3b25d52 |
-| top utilization | 52% | 35.7% routed (missed, `utilization-top`) | `make utilization` in run 033, 3b25d52 |
-| outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 430.7 x 205.5 um (88,497 um2, 2.10:1), partitions 81.2 x 150.9 um (12,258 um2); both goals pass in signoff | 033, 3b25d52 |
-| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083), top 7.6% (2,760 of 36,448), both routed | `make slvt-share` in run 033, 3b25d52 |
-| uplink power over full load | at most 15% | 10.9% (15.79 of 145.12 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 033, 3b25d52 |
-| static IR drop, partition share | 1% | VDD 0.294%, VSS 0.296% (signoff) | 033, 3b25d52 |
-| static IR drop, top share | 2% | signoff's ir check VDD 1.066%, VSS 0.963%; the spread analysis 0.972% and 0.787%; with the partition's, 1.266% and 1.083% in all against 3% | 033, 3b25d52 |
-| flat timing across the hierarchy | 0 ps in every mode and corner | passes in both modes at SS, TT and FF; func SS setup +4.6 ps, hold +2.8 ps | `make flat-timing` in run 033, 3b25d52 |
-| control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 033, 3b25d52 |
-| scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 033, 3b25d52 |
-| RTL coverage, lines and branches | 90% at both levels | top 98.2% of lines, 98.1% of branches; partition 100% and 98.9% | signoff in run 033, 3b25d52 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 in run 033, 27 of 30 and 19 of 20 with the host run's new slip order (run 034); partition 29 of 30, 19 of 20 (survivors under Known weaknesses) | signoff in run 033, 3b25d52; `--only mutants` in run 034 |
+| partition `clk_core` pins at the top, spread | 180 to 190 ps, within 10 ps | 189.9 to 202.1 ps at SS (12.1 ps apart), 15.6 ps apart at FF (missed, `clock-budget-top`); the partition flops at 347.5 to 391.1 ps lie past their 375 ps budget (limit 595 ps) | `make clock-plan` in run 035, 2f55232 |
+| top `clk_core` flops | 285 to 350 ps (limit 350) | missed: 293.7 to 363.0 ps at SS on the final extraction (176.9 to 249.1 ps at FF), the estimator's taps late | `make clock-plan` in run 035, 2f55232 |
+| `clk_core` skew within the top, across the hierarchy | 80 ps, 100 ps | 69.3 ps, 97.4 ps at SS; 72.2 ps, 77.0 ps at FF | `make clock-plan` in run 035, 2f55232 |
+| `clk_dac` insertion from the pin, skew | at most 350 ps, 80 ps | 154.1 ps, 17.8 ps (SS) | `make clock-plan` in run 035, 2f55232 |
+| `clk_axi` flops against their `clk_core` partners | within 80 ps | 17.2 ps at SS, 20.2 ps at FF | `make clock-plan` in run 035, 2f55232 |
+| converter underruns on the workload | 0 | 0 | signoff's bench in run 035, 2f55232 |
+| dropped samples on the workload | 0 | 0 | signoff's bench in run 035, 2f55232 |
+| estimator cycles per sample | at most 9 | 9.000 | signoff's bench in run 035, 2f55232 |
+| TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency` in run 035, 2f55232 |
+| crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 035, 2f55232 |
+| a branch that stops alone, the crossbar and the actuator capture | each output paired with its own port cycle's samples, stored once | no error in `xbar_stop` and `capture_stop` (both fail on release 1.0's RTL) | signoff's bench in run 035, 2f55232 |
+| host enable and TDD enable against strobes | one transmit change in 32 cycles, no sample taken and not sent | no error in `enable_strobe` (fails on release 1.0's RTL) | signoff's bench in run 035, 2f55232 |
+| AXI port at a core reset | no transfer taken in the reset, every transfer answered once, responses kept | no error in `axi_core_reset` (fails on release 1.0's RTL) | signoff's bench in run 035, 2f55232 |
+| idle ratio per region on the workload | reported | branches 0.327 each, estimator 0.061, capture 0.064, loader 0.259 (`doc/clock_plan.rst`, release 1.0) | `make clock-plan` in run 033, 3b25d52 |
+| partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,630 synthesized, 62,083 routed at `TABLE_DEPTH` 16 | 035, 2f55232 |
+| top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 27,026 synthesized (flat), 36,519 routed | 035, 2f55232 |
+| partition utilization | 58% | 63.0% routed | signoff in run 035, 2f55232 |
+| top utilization | 52% | 35.9% routed (missed, `utilization-top`) | `make utilization` in run 035, 2f55232 |
+| outline, die-area goals | about 2:1; die at most 89,150 um2 (top) and 12,340 um2 (partition) | 430.7 x 205.5 um (88,497 um2, 2.10:1), partitions 81.2 x 150.9 um (12,258 um2); both goals pass in signoff | 035, 2f55232 |
+| SLVT share of cells | at most 28% | partition 4.5% (2,802 of 62,083), top 8.7% (3,171 of 36,519), both routed | `make slvt-share` in run 035, 2f55232 |
+| uplink power over full load | at most 15% | 11.1% (16.20 of 145.42 mW at TT) on the TDD workload whose uplink slot carries a table load, an estimation pass and host accesses; estimate: both levels routed, propagated clocks, typical-only SRAM views | `make power-ratio` in run 035, 2f55232 |
+| static IR drop, partition share | 1% | VDD 0.294%, VSS 0.296% (signoff) | 035, 2f55232 |
+| static IR drop, top share | 2% | signoff's ir check VDD 1.066%, VSS 0.963%; the spread analysis 1.030% and 0.909%; with the partition's, 1.324% and 1.205% in all against 3% | 035, 2f55232 |
+| flat timing across the hierarchy | 0 ps in every mode and corner | missed: func SS setup -55.3 ps, hold -5.8 ps at SS and -1.2 ps at TT in both modes, the top's own paths | `make flat-timing` in run 035, 2f55232 |
+| control outputs unknown after reset (Icarus, four-state) | 0 | 0 of 8,800 samples | `make four-state` in run 035, 2f55232 |
+| scan shift through every chain | all pass | 11 chains, 4,036 shifts at 100 MHz on the final netlists of both levels | `make scan-shift` in run 035, 2f55232 |
+| RTL coverage, lines and branches | 90% at both levels | top 98.3% of lines, 98.1% of branches; partition 100% and 98.9% | signoff in run 035, 2f55232 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; partition 29 of 30, 19 of 20 (survivors under Known weaknesses) | signoff in run 035, 2f55232 |
 
 Open items with their figures are listed in `signoff/pending`; the runs that
 decided something are recorded in `runs/`, and `runs/signoff.csv` holds the
@@ -110,11 +133,13 @@ figures of the last recorded signoff run.
 
 The RTL was frozen at commit 5ec912e. An RTL change after the freeze needs
 a reason from a report, a review finding or a failing test, and the run
-record names it. Two changes have been made since: the fix of DR-21 (the
-capture control's view of the observation reset, runs 015 and 017), and the
+record names it. Three changes have been made since: the fix of DR-21 (the
+capture control's view of the observation reset, runs 015 and 017), the
 time-indexed converter FIFO for DR-16, with the table index registers kept
-as three copies for DR-22 (run 020). The specification's section RTL freeze
-lists both.
+as three copies for DR-22 (run 020), and the three port mends in
+`clock_regions`, `axi_lite_slave` and the top's reset synchronizers, each
+with a bench test that failed before it (run 035). The specification's
+section RTL freeze lists them.
 
 ## Closed and open
 
@@ -123,10 +148,15 @@ Closed:
   the planned sizes corrected to the synthesized and placed counts and the
   two floors that set the top's outline derived;
 - the RTL of both levels at full size, with the time-indexed FIFO; the
-  reference model and a twelve-run testbench, whose latency spread between
+  reference model and a testbench of sixteen tests in twelve runs, whose latency spread between
   downlink runs is 0.00 in every run; CI (lock, design, bench, coverage,
   mutants, the flow through global placement and the early checks) passes in
-  a clean clone in 928 s at 964d16a;
+  a clean clone in 953 s at c2abf43;
+- the three port defects of release 1.0, mended in the RTL, with the tests
+  `xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` that
+  fail on release 1.0's RTL and pass on the current one (run 035);
+- the partition signed off again within `make signoff` (run 035): SIGNOFF
+  PASS, 28 checks, its final netlist unchanged;
 - both levels signed off within `make signoff` from a clean clone of
   3b25d52 and with `signoff run --release` on each (run 033): partition
   SIGNOFF PASS, 28 checks, setup +3.3 ps at SS, hold +7.6 ps at FF; top
@@ -145,18 +175,30 @@ Closed:
 - the project's own checks, each with a fault case.
 
 Open (each in `signoff/pending`, with its figure, cause and attempts):
-- the partition pins' spread at the top (`clock-budget-top`): 14.5 ps at SS
-  and 17.7 ps at FF against 10 ps (run 033), the far partition's trunk
-  about 12 ps late from the tree stage on; the partitions' flops then lie
-  at up to 380.6 ps against their 375 ps budget (limit 595 ps);
-- the top's utilization (`utilization-top`): 35.7% against 52%, set by the
+- the top's layout of the current RTL (run 035): setup -55.3 ps and hold
+  -5.8 ps at SS (`lemhi_dpd:slack`), the `clk_orx` tap's clone over its
+  slew limit (`lemhi_dpd:electrical`), flat timing failing on the same
+  paths, and the record not renewed, since no passing run has yet been
+  recorded; the estimator's clock taps come out of the tree stage up to
+  about 70 ps later than the others, and the threshold stage had no LVT
+  cell left on the worst path; the hand-off set, clock plan document,
+  integration tables and the pictures above still come from release 1.0;
+- the partition pins' spread at the top (`clock-budget-top`): 12.1 ps at SS
+  and 15.6 ps at FF against 10 ps (run 035; 14.5 and 17.7 ps in release
+  1.0), and the top's flops up to 363.0 ps against 350 ps;
+- the top's utilization (`utilization-top`): 35.9% against 52%, set by the
   outline's two floors;
 - the threshold stage's setup margin at the top (`setup-margin-top`):
   +4.64 ps against 20 ps, because the ECO's repair round loses about 55 ps
   between its own estimate and the extracted result.
 
 Known weaknesses (not failing any check):
-- mutants that the bench lets through (run 033's release runs and run 034): at the top,
+- mutants that the bench lets through (run 035): at the top,
+  `axi_lite_slave.sv:165` (the write data register loads in every state
+  but ACCEPT_WRITE), which shows at no port, since the register file takes
+  the data half a clk_axi period after the request rises, before the
+  mutated register changes, and a bench whose AXI master drives new
+  address, data and strobes whenever VALID is low does not catch it;
   `estimator.sv:101` (`clear_addr[1]` inverted: the clear pass writes the
   same words in another order), `xbar_select.sv:15` (bit 7 of the select's
   shift amount, which the index's width drops) and `lemhi_observe.sv:228`
@@ -168,12 +210,25 @@ Known weaknesses (not failing any check):
   checks the gate and fails on that change (`make fifo-gate-fault`, run
   034). In the partition,
   `gain_tables.sv:29` and `dpd_branch.sv:193` (table-kind writes that a
-  load's order hides). Run 033 also let `lemhi_regs.sv:441` through (an
-  `UNDERRUNS` counter taking its next count from the branch two away); the
-  host run's slip order now catches it (run 034);
-- signoff's rtl check rests on random cycles for 144 of the top's 9,609
-  compare points and 482 of the partition's 11,667 (the multipliers'
-  high product bits), not on a full proof;
+  load's order hides);
+- signoff's rtl check rests on random cycles for 143 of the top's 9,621
+  compare points (run 035) and 482 of the partition's 11,667 (the
+  multipliers' high product bits), not on a full proof;
+- the RTL-only FIFO monitor asserts a read at least 3 converter cycles
+  after its write, while the specification's Read timing derives 2.43 at a
+  run's end at offset 6, so the monitor can fail on a legal valid cadence;
+- the testbench fails a realignment that moves a branch by more than one
+  sample, while the specification allows two;
+- the AXI readies fall at a reset's assertion through a synchronizer's
+  clear and one gate, which static timing does not time, and a reset
+  asserted within the setup window of an edge at which a ready is high can
+  leave the host and the block disagreeing on whether that transfer was
+  taken;
+- `xbar_stop` at `TABLE_DEPTH` 32 ran only in a scratch copy (the bench
+  cannot override the parameter); `enable_strobe` sees a sample taken and
+  never sent only through the previous-sample term of the next run's first
+  output; in `axi_core_reset` a response that arrives before the reset is
+  only noted;
 - every figure through an SRAM uses typical-only views with 10% of derate.
 
 ## Using the repository
