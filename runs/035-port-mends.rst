@@ -55,8 +55,18 @@ its trim and 377.1 and 386.8 ps after, against 324 to 338 ps for the other
 taps, and the top's ``clk_core`` flops span 293.7 to 363.0 ps against the
 285 to 350 ps budget. The failing endpoint lies in the estimator's conjugate
 multiply, the path that release 1.0 closed with 4.6 ps to spare, so a
-skew of this size between the estimator's taps decides it. This was not
-looked into further in this run.
+skew of this size between the estimator's taps decides it. The tree
+stage's own lines point at the placement: the estimator's fourth tap sits
+in the partition row, at y = 72 um, with its farthest leaf 262 um from the
+gate, so some of the estimator's registers were placed down a channel
+between partitions::
+
+    Tap estimator4: own launch, 170 um
+    Tap estimator4   85 leaves, at 335.9 72.0 um, farthest leaf 262 um from the gate
+    Tap estimator6  264 leaves, at 362.1 162.9 um, farthest leaf 195 um from the gate
+
+Release 1.0's tree stage log was lost with its machine, so the same lines
+cannot be compared. This was not looked into further in this run.
 
 Own checks
 ----------
