@@ -65,8 +65,16 @@ between partitions::
     Tap estimator4   85 leaves, at 335.9 72.0 um, farthest leaf 262 um from the gate
     Tap estimator6  264 leaves, at 362.1 162.9 um, farthest leaf 195 um from the gate
 
-Release 1.0's tree stage log was lost with its machine, so the same lines
-cannot be compared. This was not looked into further in this run.
+A query of the final database confirms it: of the estimator's 1,002
+registers, 104 lie below the band (y < 150 um), most of them the conjugate
+multiply's product registers in the channel between ``u_branch2`` and
+``u_branch3`` (``u_conj_mult.im_im_high[10]`` to ``[17]`` at x = 338 to
+342 um, y = 59 to 66 um). The placer took the multiply down that channel,
+and its tap then lies about 100 um from the rest of the estimator. Release
+1.0's database and tree stage log were lost with its machine, so the two
+placements cannot be compared. The next layout should keep the
+estimator's cells out of the channels and be judged at placement and at
+the tree stage before it is routed.
 
 Own checks
 ----------
