@@ -24,8 +24,7 @@ partition, whose RTL is unchanged, gave **SIGNOFF PASS** (28 checks, the
 record judged, the same final netlist as release 1.0), and the top
 missed timing: setup -55.3 ps and hold -5.8 ps at SS after its threshold
 stage, SIGNOFF FAIL with 27 checks passed (slack, electrical and record
-fail).
-Until the top closes, `make signoff` at this commit does not pass.
+fail). Until the top closes, `make signoff` at this commit does not pass.
 
 **Release 1.0 is the build of commit 3b25d52 in run 033**, the last build
 signed off at both levels and without the mends above. `make signoff` from
@@ -34,16 +33,18 @@ gave SIGNOFF PASS at both levels (`dpd_branch`: 28 checks; `lemhi_dpd`: 30
 checks, the record judged at both), and `signoff run --release` on each
 level of the same build gave SIGNOFF PASS as well. It used `signoff` 1.6d,
 OpenROAD 26Q2 and Yosys 0.69 with the asap7 platform of
-OpenROAD-flow-scripts; its record is in `runs/` (run 033), and the hand-off
-set is what `make handoff` collects from that build (see Hand-off below
-and `doc/integration.rst`). The figures in the table below are run 035's
+OpenROAD-flow-scripts; its record is in `runs/` (run 033), and the
+integration notes' generated tables describe its hand-off set (`make
+handoff` collects the set of whatever build is at hand; see Hand-off
+below). The figures in the table below are run 035's
 where the row names it and release 1.0's elsewhere.
 
 Open, each listed in `signoff/pending` with its figure, cause and the
 attempts behind it:
 - the top's setup and hold after the mends (run 035: setup -55.3 ps and
   hold -5.8 ps at SS), with the estimator's clock taps late from the tree
-  stage on;
+  stage on, because 104 of its registers were placed down a channel
+  between two partitions;
 - the clock plan's partition pin spread (`clock-budget-top`): 12.1 ps at
   SS and 15.6 ps at FF against 10 ps (run 035), and the top's flops up to
   363.0 ps against 350 ps; `make clock-plan` fails on it;
