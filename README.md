@@ -152,7 +152,7 @@ Closed:
   reference model and a testbench of sixteen tests in twelve runs, whose latency spread between
   downlink runs is 0.00 in every run; CI (lock, design, bench, coverage,
   mutants, the flow through global placement and the early checks) passes in
-  a clean clone in 953 s at c2abf43;
+  a clean clone in 863 s at dedca16;
 - the three port defects of release 1.0, mended in the RTL, with the tests
   `xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` that
   fail on release 1.0's RTL and pass on the current one (run 035);
