@@ -1215,11 +1215,17 @@ keep_trunks 1
 # of a clock net whose cell the legalizer had moved took no notice of the
 # clock layers, and put the estimator's launch on M4 and M5 at single width,
 # 40 ps later at its far taps (run 018).
+# The repair below leaves them as they are too: in run 035 it cloned the
+# clk_orx tap next to the capture's control registers, 178 um from the port,
+# and the clone's input slew came to 468 ps at sign-off against 320 ps.
+set clock_cells {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+    lappend clock_cells $inst
   }
 }
 
@@ -1244,8 +1250,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 optimize_mirroring

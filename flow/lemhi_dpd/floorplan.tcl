@@ -93,6 +93,23 @@ for {set branch 0} {$branch < 4} {incr branch} {
 set band_y [expr {$margin + $branch_height}]
 set top_y [expr {$margin + $core_height}]
 
+# CHANNELS
+# No top logic is needed between the partitions: their signal pins are all on
+# the north edge, and the converter pins drop from the south edge. Without a
+# blockage the global placer spreads the band's logic down the channels to
+# its target density: in run 035 about 3,400 cells each filled the channels
+# west and east of u_branch3, among them 104 of the estimator's registers
+# whose clock tap then stood in the partition row, 262 um from its gate. Soft
+# blockages keep the global placer out and leave the channels open to the
+# clock launches and repair buffers that later stages put there.
+for {set branch 1} {$branch < 4} {incr branch} {
+  set x0 [expr {$branch_x([expr {$branch - 1}]) + $branch_width}]
+  set x1 $branch_x($branch)
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $margin] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $band_y]]
+  $blockage setSoft
+}
+
 # TABLE STORE
 # fakeram pins sit on the west edge of R0, so MY faces them east.
 set tables {}
