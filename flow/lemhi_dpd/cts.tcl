@@ -417,11 +417,20 @@ proc side_of {x} {
   return ""
 }
 
+# Launches stand in two columns, 5.4 um apart, alternately west and east of
+# the channel's centre. Stacked in one column, the wide-rule nets leaving
+# them shared the gcells above each other, and the global router's usage of
+# one edge wrapped below zero (GRT-0229 at the first refresh of run 036's
+# tree stage; in two columns that route ends).
+proc stagger {index} {
+  return [expr {$index % 2 ? 2.7 : -2.7}]
+}
+
 proc channel_launch {gate side} {
   set key "[$gate getName] $side"
   if {![dict exists $::channel_launches $key]} {
     set index [llength [lsearch -all [dict keys $::channel_launches] "* $side"]]
-    set x [dict get $::channel_x $side]
+    set x [expr {[dict get $::channel_x $side] + [stagger $index]}]
     set y [expr {$::band_bottom - 3.0 - 3.0 * $index}]
     set gclk [source_net $gate]
     set region [source_region $gate]
@@ -584,7 +593,7 @@ proc tap_launch {gate side name to_x to_y} {
   dict incr ::tap_launches $side
   set y [expr {$::band_bottom - 15.0 - 1.5 * [dict get $::tap_launches $side]}]
   set buffer [insert_clock_buffer [[$root findITerm Y] getNet] {} BUFx24_ASAP7_75t_L \
-    clk_${name}_launch $x $y]
+    clk_${name}_launch [expr {$x + [stagger [dict get $::tap_launches $side]]}] $y]
   set net [[$buffer findITerm Y] getNet]
   lappend ::trunk_nets $net
   lappend ::plain_nets $net
