@@ -82,7 +82,8 @@ proc wide_rule_nets {} {
 # point, on a net whose wires were kept: the top's repair round of run 023
 # stopped so on the scan input of an estimator register that it had not
 # touched, beside cells that it had moved. The router names each such pin in
-# its log, which is kept for the round; the wires of every net on those
+# its log ("Pin NAME does not have access point"), which is kept for the
+# round; the wires of every net on those
 # pins' cells are destroyed as well, and the route runs again, at most
 # twice. The error message itself holds only the code. Any other error, or
 # a stop that names no pin, ends the stage.
@@ -104,7 +105,7 @@ proc eco_detailed_route {round_index} {
     set channel [open $log]
     set text [read $channel]
     close $channel
-    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) has no access point} $text] {set pin}]]
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) (?:has no|does not have) access point} $text] {set pin}]]
     if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
       error "ECO: detailed route stopped ($message)"
     }
