@@ -34,16 +34,16 @@ lemhi_dpd,bench_fullload_from_ns,13943
 lemhi_dpd,bench_fullload_to_ns,24943
 lemhi_dpd,bench_uplink_from_ns,24945
 lemhi_dpd,bench_uplink_to_ns,35943
-lemhi_dpd,cell_area_um2,4130.16
+lemhi_dpd,cell_area_um2,4066.27
 lemhi_dpd,core_area_um2,85767.1
 lemhi_dpd,die_area_um2,88496.8
-lemhi_dpd,excepted_endpoints,1940
+lemhi_dpd,excepted_endpoints,1952
 lemhi_dpd,exceptions,24
-lemhi_dpd,hold_slack_ns,0.003087
+lemhi_dpd,hold_slack_ns,0.003611
 lemhi_dpd,max_delays_ns,1.4888
 lemhi_dpd,period_ns,0.8888
 lemhi_dpd,power_mw,153.703
-lemhi_dpd,setup_slack_ns,0.004641
-lemhi_dpd,synth_cells,26914
-lemhi_dpd,timed_endpoints,13375
-lemhi_dpd,wire_length_um,373650
+lemhi_dpd,setup_slack_ns,0.020778
+lemhi_dpd,synth_cells,27026
+lemhi_dpd,timed_endpoints,13389
+lemhi_dpd,wire_length_um,366028
