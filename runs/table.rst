@@ -547,3 +547,23 @@ standard-cell area in um2.
      -
      - 0
      - 4,189
+   * - 036
+     - 9a03f94
+     - dpd_branch
+     - rebuilt from its ECO when the ECO script changed; final netlist equal to release 1.0's; SIGNOFF PASS, 27 passed, within ``make signoff``
+     - +3.3
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 7,351
+   * - 036
+     - 9a03f94
+     - lemhi_dpd
+     - laid out again from the floorplan with the channels blocked: global route +0.2, ECO +12.0 extracted, threshold stage +20.8; final stage, extracted; SIGNOFF PASS, 29 passed, the record judged, within ``make signoff``; own checks 14 pass, clock plan and utilization fail as listed
+     - +20.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,066
