@@ -1105,8 +1105,9 @@ record that follows names it. Three changes have been made since:
   strobe changed a transmit state twice within 32 cycles, and the core reset
   reset the AXI side. The changes lie in ``clock_regions``,
   ``axi_lite_slave`` and the top's reset synchronizers (Clock regions and
-  TDD, Resets). The partition is unchanged, and run 035 is the first layout
-  of the top built from them.
+  TDD, Resets). The partition is unchanged; run 035 is the first layout
+  of the top built from them, and run 036 the one signed off at both
+  levels.
 
 The outline follows the utilizations. From the frozen RTL the partitions
 were 81.216 x 150.390 um (12,214 um2 each) and the top 430.704 x 204.930 um
