@@ -333,8 +333,8 @@ are named by their plusargs (``test=NAME``).
      - serious
      - The read side copies B at the idle change, wait goes to closed when
        the idle request is seen, and a branch's transmit state changes at
-       most once in 32 cycles (strobe spacing in the interface note, a host
-       enable held until then, and with TDD on an enable set in a downlink
+       most once in 31 cycles (strobes 32 cycles apart in the interface note,
+       a host enable held 31 cycles, and with TDD on an enable set in a downlink
        slot held until the next strobe, and the TDD enable held while a
        branch that it would reverse has changed within 32 cycles).
      - ``test=strobes`` (host enable changes close together)

@@ -100,7 +100,7 @@ Block ports
      - 2
      - ``clk_orx``
      - east
-     - receiver switch select: the observed branch
+     - receiver switch select: the observed branch, 0 after a core or observation reset until the ``clk_orx`` side takes an accepted trigger
    * - ``dac0_tdata`` to ``dac3_tdata``
      - out
      - 32
@@ -371,8 +371,9 @@ Host registers
 --------------
 
 The host port decodes 16-bit byte addresses of 32-bit words; bits 1:0 are
-ignored. Registers honour ``axi_wstrb`` per byte. A write to a read-only
-register or field is ignored with OKAY. An address outside the map answers
+ignored. Registers honour ``axi_wstrb`` per byte. Reserved bits read 0, and
+writes to them are ignored. A write to a read-only register or field is
+ignored with OKAY. An address outside the map answers
 DECERR (``0b11``). A memory access refused because its memory is in use
 answers SLVERR (``0b10``) and changes nothing.
 
@@ -396,7 +397,7 @@ answers SLVERR (``0b10``) and changes nothing.
      - 3:0
      - RW
      - ``0xF``
-     - branch enables; a change takes effect no earlier than 32 cycles after the branch's last change of transmit state, and with TDD on a bit set in a downlink slot takes effect at the next strobe (Concurrent requests)
+     - branch enables; a change takes effect no earlier than 31 cycles after the branch's last change of transmit state, and with TDD on a bit set in a downlink slot takes effect at the next strobe (Concurrent requests). The enable in effect takes this register's value in the first cycle that the spacing allows (for a bit set with TDD on in a downlink slot, at the first strobe that the spacing allows), so a bit written back before then never changes the branch
    * -
      -
      - 8
@@ -480,7 +481,7 @@ answers SLVERR (``0b10``) and changes nothing.
      - 31
      - WO
      - 0
-     - writing 1 requests a load
+     - writing 1 requests a load of the set and mask that the register holds after that write, so one write can set both and request the load. A request with an empty mask completes with done set and changes nothing else
    * - ``0x0024``
      - ``LOAD_STATUS``
      - 0
@@ -564,7 +565,7 @@ answers SLVERR (``0b10``) and changes nothing.
      - 31
      - WO
      - 0
-     - writing 1 starts a pass
+     - writing 1 starts a pass, which uses the mode and lag that the registers hold at its start. Writes during a pass act at the next one
    * - ``0x0038``
      - ``EST_LAG``
      - 7:0
@@ -707,9 +708,9 @@ Concurrent requests
    * - host enable set with TDD on and a strobe in the same cycle
      - the enable takes effect with the strobe, as above
    * - host enable cleared, or set in an uplink slot, with a strobe close after or in the same cycle
-     - the change takes effect at once (after the 32-cycle spacing); the branch's transmit state changes once
-   * - host enable change within 32 cycles after the branch's last transmit change (strobe or host)
-     - the change waits until 32 cycles after that transmit change, then follows the rows above
+     - the change takes effect at once (after the 31-cycle spacing); the branch's transmit state changes once
+   * - host enable change within 31 cycles after the branch's last transmit change (strobe or host)
+     - the change waits until 31 cycles after that transmit change, then follows the rows above
    * - TDD enable change within 32 cycles of a transmit change that a strobe or leaving TDD would reverse
      - the TDD enable waits until that branch has kept its state for 32 cycles
    * - host clears a branch's enable bit while another branch takes its crossbar input from it, or while it is captured
@@ -717,7 +718,7 @@ Concurrent requests
    * - host write to ``CAP_CTRL`` bits 1:0 during a capture
      - takes effect at the next trigger; ``orx_sel`` stays as latched
    * - two strobes closer than 32 cycles (outside the strobe rule)
-     - the slot state follows each rising edge and the regions follow the last state; a branch whose transmit state changes twice within 32 cycles can lose the samples of that interval, and if its read side then meets a word that was not written it counts an underrun and realigns (``FIFO_STATUS``)
+     - the slot state follows each rising edge and the regions follow the last state; a branch whose transmit state changes twice that close can lose the samples of that interval, and if its read side then meets a word that was not written it counts an underrun and realigns (``FIFO_STATUS``)
 
 Resets
 ------
@@ -733,7 +734,7 @@ two ``clk_dacN`` cycles (2.03 ns).
    * - reset alone
      - effect
    * - ``rst_core_n``
-     - every ``clk_core`` register returns to its reset value; the ``clk_orx`` side and every FIFO read side are held in reset with it; the tables return to identity; every branch realigns and ``FIFO_STATUS`` reads ``0xF``. The AXI side is not reset: from the assertion on the readies are low and no transfer is taken; a transfer taken before the reset whose response is not yet on the bus is answered once with SLVERR (read data 0); a response already on the bus stays until the host takes it
+     - every ``clk_core`` register returns to its reset value; the ``clk_orx`` side and every FIFO read side are held in reset with it; the tables return to identity; every branch realigns and ``FIFO_STATUS`` reads ``0xF``. The AXI side is not reset: from the assertion on the readies are low and no transfer is taken; a transfer that the register file had not answered when the reset was asserted is answered once with SLVERR (read data 0); a response already on the bus stays until the host takes it
    * - ``rst_axi_n``
      - the AXI side is reset; a transfer in flight is dropped without a response, and a memory access that it had started completes inside the block
    * - ``rst_orx_n``

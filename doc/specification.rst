@@ -226,11 +226,12 @@ The read state, the idle synchronizer and B_copy sit on the ungated
 ``clk_dac`` ahead of the gate, and the idle synchronizer is not reset with the
 read side. The read side leaves its reset in wait if the idle request is not
 seen and in closed if it is, so the words held before a realignment are never
-sent. A drain lasts up to 23 ``clk_core`` cycles after the block, so a
-branch's transmit state must not change twice within 32 ``clk_core`` cycles.
-Strobes are at least that far apart in any slot pattern (interface note), and
-host changes of the enable bits and of the TDD enable are spaced from every
-other transmit change (Clock regions and TDD).
+sent. A drain lasts up to 23 ``clk_core`` cycles after the block, so two
+changes of a branch's transmit state must lie further apart than a drain.
+Strobes are at least 32 cycles apart in any slot pattern (interface note), and
+a host change of an enable bit comes at least 31 cycles after the branch's
+last transmit change, and one of the TDD enable at least 32 (Clock regions and
+TDD).
 
 Read offset. The tag only chooses the FIFO word, so a change of offset moves
 the branch's converter output and leaves the crossbar latency as it is. The
@@ -361,8 +362,8 @@ done flag on the ungated clock and treats the ``clk_orx`` side as busy while the
 two flags differ. A trigger is refused while that side is busy, so a capture
 that the core gave up on (time-out or strobe) can never complete a later one.
 The capture ends with code 2 when the 1,024 actuator samples are stored and the
-done flag has returned, with code 3 at 4,096 cycles, with code 4 at a stopping
-strobe and with code 5 at an observation reset.
+done flag has returned, with code 3 4,096 cycles after the trigger is accepted,
+with code 4 at a stopping strobe and with code 5 at an observation reset.
 
 Correlation estimator. A pass first clears all accumulator words. A lag-search
 pass accumulates, for d = 0 to 8 and n = 0 to 255, the rounded products
@@ -426,7 +427,8 @@ TDD enabled each strobe starts slot ``index``: the slot state becomes bit
 ``index`` of the pattern and the index advances, wrapping after the programmed
 length. A length written at or below the slot index takes effect after the
 next strobe, which starts slot ``index`` and wraps the index to 0. With TDD
-disabled the state is downlink.
+disabled the state is downlink, and after the TDD enable takes effect it stays
+downlink until the first strobe.
 
 A branch transmits while the state is downlink and its enable bit is set. A
 region's enable register takes::
@@ -445,22 +447,22 @@ that it captures). A branch that stops for its enable alone misses no edge.
 Every enable register resets to on, so a synchronous reset reaches every
 gated flop.
 
-Transmit changes. A branch's transmit state never changes twice within 32
-cycles (Boundary count). A host change of an enable bit waits until 32 cycles
-after the branch's last transmit change. With TDD on, an enable bit set while
-the state is downlink waits further for the next strobe and takes effect in
-that strobe's cycle, because a stopping strobe may follow any cycle. The
-branch then transmits from that strobe if it starts a downlink slot, and from
-the next restoring strobe otherwise, and no sample is taken before it.
-Clearing an enable bit, or any change while the state is uplink, needs no
-strobe, since no strobe can change that branch's transmit state again within
-the spacing. The TDD enable bit takes effect only once the branches that it
-could reverse have kept their transmit state for 32 cycles: entering TDD
-waits until every branch that transmits has done so for 32 cycles (a strobe
-could stop it at once), and leaving TDD waits until every enabled branch that
-does not transmit stopped 32 cycles ago (leaving starts it at once). A branch
-that stops in the same cycle does not hold it back. Strobes before TDD takes
-effect are ignored, as with TDD off.
+Transmit changes. Two transmit changes of one branch are at least 31 cycles
+apart (Boundary count). A host change of an enable bit takes effect no earlier
+than 31 cycles after the branch's last transmit change. With TDD on, an enable
+bit set while the state is downlink waits further for the next strobe and
+takes effect in that strobe's cycle, because a stopping strobe may follow any
+cycle. The branch then transmits from that strobe if it starts a downlink
+slot, and from the next restoring strobe otherwise, and no sample is taken
+before it. Clearing an enable bit, or any change while the state is uplink,
+needs no strobe, since no strobe can change that branch's transmit state again
+within the spacing. The TDD enable bit takes effect only once the branches
+that it could reverse have kept their transmit state for 32 cycles: entering
+TDD waits until every branch that transmits has done so for 32 cycles (a
+strobe could stop it at once), and leaving TDD waits until every enabled
+branch that does not transmit stopped 32 cycles ago (leaving starts it at
+once). A branch that stops in the same cycle does not hold it back. Strobes
+before TDD takes effect are ignored, as with TDD off.
 
 Work requests:
 
@@ -1102,7 +1104,7 @@ record that follows names it. Three changes have been made since:
   change (``xbar_stop``, ``capture_stop``, ``enable_strobe`` and
   ``axi_core_reset``): a branch that stopped alone missed one edge against
   the regions that kept running, a host enable close before a stopping
-  strobe changed a transmit state twice within 32 cycles, and the core reset
+  strobe changed a transmit state twice inside the spacing, and the core reset
   reset the AXI side. The changes lie in ``clock_regions``,
   ``axi_lite_slave`` and the top's reset synchronizers (Clock regions and
   TDD, Resets). The partition is unchanged; run 035 is the first layout

@@ -11,41 +11,33 @@ controller that stops seven `clk_core` clock regions in uplink slots. The
 block has 14 SRAMs and the clocks `clk_core`, `clk_axi`, `clk_dac0` to
 `clk_dac3` and `clk_orx`.
 
-**The current RTL is signed off at both levels (run 036).** It mends three
-port defects of release 1.0: a branch that stopped alone missed one clock
-edge against the regions that kept running (its last crossbar products and
-the actuator capture paired the wrong samples), a host enable close before
-a stopping strobe changed a transmit state twice within 32 cycles and lost
-samples, and `rst_core_n` reset the AXI side, which took a transfer at the
-first edge of the reset and dropped transfers and responses. Each has a
-bench test that fails before the mend (runs/035). Run 036 laid the top out
-again with the channels between the partitions kept free of logic, and
-`make signoff` in a clean clone of f4c30a5, moved to 9a03f94 (the
-record and pending rows only) before the top's signoff run, over the build
-folder that holds the partition built from the same sources, gave **SIGNOFF PASS** at
-both levels (`dpd_branch`: 27 checks, `lemhi_dpd`: 29 checks, the
-record judged at both) with setup +22.8 ps at SS and hold +3.6 ps at the
-top. The clone had no locked folder beside it, so both runs marked lock
-not applicable; `signoff run --only lock` on each level of the same clone,
-with the folder in place, passed. It was not an empty-build run: the
-partition is the one built in run 035 and rebuilt from its ECO in run 036,
-with the same final netlist as release 1.0. `make signoff` ended with
-14 of 16 steps passed; the two misses are listed below.
+**Both levels of the current RTL are signed off (run 036).** `make signoff`
+in a clean clone of f4c30a5, moved to 9a03f94 (the record and pending rows
+only) before the top's signoff run, gave **SIGNOFF PASS** at both levels
+(`dpd_branch`: 27 checks, `lemhi_dpd`: 29 checks, the record judged at
+both), with setup +20.8 ps at SS and hold +3.6 ps at the top on signoff's
+extraction. It was not an empty-build run. The build folder held the
+partition of run 035, which run 036 rebuilt from its ECO with the same final
+netlist as release 1.0. The clone had no locked folder beside it, so both
+runs marked lock not applicable, and `signoff run --only lock` on each level
+of the same clone, with the folder in place, passed. `make signoff` ended
+with 14 of 16 steps passed, and the two misses are listed below. `signoff
+run --release` has not been run on this build, so it is not a release.
 
-**Release 1.0 is the build of commit 3b25d52 in run 033**, the last build
-signed off at both levels before the mends. `make signoff` from a clean
-clone of that commit, on a new machine with an empty build folder, gave
-SIGNOFF PASS at both levels, and `signoff run --release` on each level of
-the same build gave SIGNOFF PASS as well. Runs 033 and 036 used `signoff`
-1.6d, OpenROAD 26Q2 and Yosys 0.69 with the asap7 platform of
-OpenROAD-flow-scripts; their records are in `runs/`. The integration
+**Release 1.0 is the build of commit 3b25d52 in run 033.** Its RTL differs
+from the current one in `clock_regions`, `axi_lite_slave` and the top's
+reset synchronizers (specification, section RTL freeze). `make signoff` from
+a clean clone of that commit, on a new machine with an empty build folder,
+gave SIGNOFF PASS at both levels, and `signoff run --release` on each level
+of the same build gave SIGNOFF PASS as well. Runs 033 and 036 used
+`signoff` 1.6d, OpenROAD 26Q2 and Yosys 0.69 with the asap7 platform of
+OpenROAD-flow-scripts, and their records are in `runs/`. The integration
 notes' generated tables and the clock plan document describe run 036's
-hand-off set (`make handoff` collects the set of whatever build is at hand;
+hand-off set (`make handoff` collects the set of whatever build is at hand,
 see Hand-off below). The figures in the table below are run 036's unless
-the row names another run.
-
-No ECO script or patch was applied to a released database for the mends:
-the top was laid out again from its floorplan by the committed flow.
+the row names another run. No ECO script or patch was applied to a released
+database: run 036's top was laid out from its floorplan by the committed
+flow.
 
 Open, each listed in `signoff/pending` with its figure, cause and the
 attempts behind it:
@@ -76,19 +68,18 @@ gds=build/handoff/lemhi_dpd.gds -rd png=doc/images/lemhi_dpd_final.png -rd
 width=1600`); at this scale the rows of cells and fill show as one colour,
 with the SRAMs' pins and the routing between them in the north band.
 
-The RTL changed after the freeze for review finding DR-16: each branch's
-converter FIFO is indexed by time, so its latency from the transmit port to
-the converter is the same in every downlink run until a realignment (the
-testbench's spread between downlink runs is 0.00 converter cycles in all
-twelve runs, against 0.98 and 1.97 before), with a realignment flag, a read
-offset and a neighbour lag-search pass to restore the alignment after a
-reset.
+Each branch's converter FIFO is indexed by time (review finding DR-16), so
+the branch's latency from the transmit port to the converter is the same in
+every downlink run until a realignment. The testbench's spread between
+downlink runs is 0.00 converter cycles in all twelve runs. A realignment
+flag, a read offset and a neighbour lag-search pass restore the alignment
+after a reset.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func) and hold +7.6 ps on signoff's extraction; the partition's RTL is unchanged by the port mends, and its final netlist is release 1.0's | 036, 9a03f94 |
+| routed partition, setup at SS and hold at FF (extracted) | 0 ps | setup +3.3 ps (func) and hold +7.6 ps on signoff's extraction, with release 1.0's final netlist | 036, 9a03f94 |
 | whole signoff of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (DRC, LVS, slack, crossings, equivalence, IR, gate simulation, mutants and the record among them), within `make signoff`; lock not applicable there (no locked folder beside the clone) and passed in `signoff run --only lock` | 036, 9a03f94 |
 | routed top, setup at SS and hold at FF (extracted) | 0 ps (20 ps setup margin after the threshold stage) | setup +20.8 ps on signoff's extraction (+22.8 ps on clk_core in the flow's final report, the estimator multiplier's `re_im_low[16]`), hold +3.6 ps at SS and +4.3 ps at FF; the threshold stage ended at +20.78 ps | 036, 9a03f94 |
 | routed top and its whole signoff run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, slack, electrical, crossings, equivalence, rtl, IR, gate simulation, mutants and the record among them), within `make signoff`, the record judged; lock not applicable there and passed in `signoff run --only lock` | 036, 9a03f94 |
@@ -106,9 +97,9 @@ reset.
 | estimator cycles per sample | at most 9 | 9.000 | signoff's bench in run 036, 9a03f94 |
 | TDD strobe to first stopped or restored edge, every region | at most 4 cycles, equal | 3 cycles in all seven regions, stops and restores, with and without pending work | `make latency` in run 036, 9a03f94 |
 | crossbar latency, all twelve pairs | at most 4 cycles, equal | 2 from the ingress register (3 from the port) for every pair | `make latency` in run 036, 9a03f94 |
-| a branch that stops alone, the crossbar and the actuator capture | each output paired with its own port cycle's samples, stored once | no error in `xbar_stop` and `capture_stop` (both fail on release 1.0's RTL) | signoff's bench in run 036, 9a03f94 |
-| host enable and TDD enable against strobes | one transmit change in 32 cycles, no sample taken and not sent | no error in `enable_strobe` (fails on release 1.0's RTL) | signoff's bench in run 036, 9a03f94 |
-| AXI port at a core reset | no transfer taken in the reset, every transfer answered once, responses kept | no error in `axi_core_reset` (fails on release 1.0's RTL) | signoff's bench in run 036, 9a03f94 |
+| a branch that stops alone, the crossbar and the actuator capture | each output paired with its own port cycle's samples, stored once | no error in `xbar_stop` and `capture_stop` | signoff's bench in run 036, 9a03f94 |
+| host enable and TDD enable against strobes | a branch's transmit changes at least 31 cycles apart, no sample taken and not sent | no error in `enable_strobe` | signoff's bench in run 036, 9a03f94 |
+| AXI port at a core reset | no transfer taken in the reset, every transfer answered once, responses kept | no error in `axi_core_reset` | signoff's bench in run 036, 9a03f94 |
 | idle ratio per region on the workload | reported | branches 0.327 each, estimator 0.061, capture 0.064, loader 0.259 (`doc/clock_plan.rst`) | `make clock-plan` in run 036, 9a03f94 |
 | partition cells | planned 57,000 synthesized, 65,000 placed (the requirements' estimate was 26,000) | 56,630 synthesized, 62,083 routed at `TABLE_DEPTH` 16 | 036, 9a03f94 |
 | top cells | planned 29,000 synthesized, 40,000 placed (the requirements' estimate was 17,000) | 27,026 synthesized (flat), 35,469 routed | 036, 9a03f94 |
@@ -133,13 +124,8 @@ figures of the last recorded signoff run.
 
 The RTL was frozen at commit 5ec912e. An RTL change after the freeze needs
 a reason from a report, a review finding or a failing test, and the run
-record names it. Three changes have been made since: the fix of DR-21 (the
-capture control's view of the observation reset, runs 015 and 017), the
-time-indexed converter FIFO for DR-16, with the table index registers kept
-as three copies for DR-22 (run 020), and the three port mends in
-`clock_regions`, `axi_lite_slave` and the top's reset synchronizers, each
-with a bench test that failed before it (run 035). The specification's
-section RTL freeze lists them.
+record names it. The specification's section RTL freeze lists the three
+changes made since.
 
 ## Closed and open
 
@@ -147,29 +133,26 @@ Closed:
 - the specification, interface note and review table (DR-1 to DR-39), with
   the planned sizes corrected to the synthesized and placed counts and the
   two floors that set the top's outline derived;
-- the RTL of both levels at full size, with the time-indexed FIFO; the
-  reference model and a testbench of sixteen tests in twelve runs, whose
-  latency spread between downlink runs is 0.00 in every run; CI (lock,
-  design, bench, coverage, mutants, the flow through global placement and
-  the early checks) passes in a clean clone in 1,128 s at 9a03f94;
-- the three port defects of release 1.0, mended in the RTL, with the tests
-  `xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` that
-  fail on release 1.0's RTL and pass on the current one (run 035);
-- both levels of the mended RTL signed off within `make signoff` (run 036):
+- the RTL of both levels at full size, with the time-indexed FIFO, the
+  reference model and a testbench of sixteen tests in twelve runs
+  (`xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` among
+  them), with a latency spread between downlink runs of 0.00 in every run;
+  CI (lock, design, bench, coverage, mutants, the flow through global
+  placement and the early checks) passes in a clean clone (CICOUNT);
+- both levels of the current RTL signed off within `make signoff` (run 036):
   partition SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold +7.6 ps at
-  FF, its final netlist release 1.0's; top SIGNOFF PASS, 29 checks, setup
+  FF, with release 1.0's final netlist; top SIGNOFF PASS, 29 checks, setup
   +20.8 ps, hold +3.6 ps, the record judged at both levels; lock passed in
   its own run on each level;
 - release 1.0: both levels signed off within `make signoff` from a clean
   clone of 3b25d52 and with `signoff run --release` on each (run 033);
-- the top's placement kept out of the channels between the partitions
-  (run 036), which brought the estimator's registers back into the band
-  and its clock taps to 302.9 to 344.6 ps with the rest of the top;
+- the top's placement kept out of the channels between the partitions by
+  soft blockages, with every top `clk_core` register at 302.9 to 344.6 ps
+  (run 036);
 - the threshold stage's setup margin at the top: +20.78 ps against its
   20 ps (run 036);
 - the clock slew repair at both levels and the final stage's TT slew gate;
-  the tree stage's repair leaves clock cells as they are, so no clock tap
-  is cloned;
+  the tree stage's repair leaves clock cells as they are;
 - signoff's ir check at the top, with the grid reinforced over the
   partitions' middles (run 036: 1.066% against 2%);
 - the uplink power on the TDD workload whose uplink slot carries a table
@@ -249,7 +232,7 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 | `make branch-place-views`, `make branch-views` | the partition's LEF and one Liberty view per corner, each corner in a session of its own, of the placed partition (for the top's placement) and of the routed one (for the rest) |
 | `make top-cts`, `make top-groute`, `make top-final` | the top's clock trunk and trees, global route, detailed route, ECO, fill, GDS and timing at SS and FF after extraction |
 | `make handoff` | the hand-off set in `build/handoff`, listed below |
-| `make signoff` | every step passes | 14 of 16 steps pass (both layouts, both signoff runs, scan shift, flat timing, power ratio, SLVT share, four-state, latency, hand-off, hand-off comparison, IR spread, IR split); the clock plan (`clock-budget-top`) and utilization (`utilization-top`) fail as listed; 6,130 s at eight threads over the levels built before it | 036, 9a03f94 |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, every own check and the hand-off set, ending with a count (hours, not in CI) |
 | `make scan-shift`, `make flat-timing`, `make clock-plan`, `make power-ratio`, `make slvt-share`, `make utilization`, `make ir-top-spread`, `make ir-split-spread` | the own checks on the routed databases, each failing on a missing file; `make ir-split` splits signoff's own IR figures |
 | `make four-state`, `make latency`, `make fifo-timing` | the four-state reset simulation, the latency check and the RTL-only FIFO monitor (word timing and the `clk_dac` idle gate) alone; `make fifo-timing-fault` and `make fifo-gate-fault` are its fault cases |
 | `make handoff-compare`, `make handoff-doc`, `make layout-map` | the block's views against the routed database per corner, the integration notes' generated tables, the labelled floorplan picture |
