@@ -4,7 +4,7 @@
 SIGNOFF_OUT = build/checks
 BRANCH_SCAN_CHAINS = clk_core 0 clk_dac 1
 
-.PHONY: ci bench mutants early check-floorplan check-floorplan-fault
+.PHONY: ci bench mutants faults early check-floorplan check-floorplan-fault
 
 bench:
 	signoff run signoff/dpd_branch.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dpd_branch_bench
@@ -12,6 +12,10 @@ bench:
 
 mutants:
 	signoff run signoff/lemhi_dpd.toml --only mutants --out $(SIGNOFF_OUT)/lemhi_dpd_mutants
+
+# The faults that the top's configuration plants, each in a copy of the project.
+faults:
+	signoff run signoff/lemhi_dpd.toml --only faults --out $(SIGNOFF_OUT)/lemhi_dpd_faults
 
 # The top's early run reads the views of the placed partition, which CI builds.
 early: build/branch/gplace.odb build/top/synth.v $(PLACE_VIEWS)

@@ -28,10 +28,11 @@ step() {
 step bench make bench
 if [ "$failed" -eq 0 ]; then
   step mutants make mutants
+  step faults make faults
 else
-  echo "FAIL mutants: not run, because the bench failed"
-  failed=$((failed + 1))
-  failures+=(mutants)
+  echo "FAIL mutants, faults: not run, because the bench failed"
+  failed=$((failed + 2))
+  failures+=(mutants faults)
 fi
 
 # FOUR-STATE RESET CHECK

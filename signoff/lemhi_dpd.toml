@@ -188,3 +188,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the top's plain flops after the floorplan, and chains 8 to 10 are stitched after global placement with scan_en on every SE pin. The RTL ties scan_out[10:8] low until then (interface note, Block ports)."
+
+# FAULTS
+# The estimation pass's start for the sign of its lag. A lag of 0 or below
+# hides the swap (the extra frames accumulate nothing), so only the bench's
+# positive-lag pass catches it.
+[[fault]]
+patch = "tests/cases/estimator_lag_sign.patch"
+fails = "bench:run/test=estimator"

@@ -2472,6 +2472,16 @@ module lemhi_tb;
     finish_pass(estimator.samples, 1'b1);
     check_some_terms(5);
 
+    // Positive lag on the same capture: the pass starts at n = 1 with o[1 + L] and
+    // ends at n = 1023 - L, so it takes 1023 - L samples and no actuator sample
+    // from before the capture's first.
+    start_pass(PASS_ESTIMATE, capture_lag + 37);
+    estimator.estimate(capture_lag + 37);
+    finish_pass(estimator.samples, 1'b0);
+    if (capture_lag + 37 <= 0 || estimator.samples != CAPTURE_SAMPLES - 1 - (capture_lag + 37))
+      fail($sformatf("the positive-lag pass ran at lag %0d over %0d samples", capture_lag + 37, estimator.samples));
+    check_some_terms(5);
+
     // Lag search out of range
     lag_search(-120, peak_lag);
     wait_drained(500.0);

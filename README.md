@@ -137,8 +137,8 @@ Closed:
   reference model and a testbench of sixteen tests in twelve runs
   (`xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` among
   them), with a latency spread between downlink runs of 0.00 in every run;
-  CI (lock, design, bench, coverage, mutants, the flow through global
-  placement and the early checks) passes in a clean clone in 828 s at
+  CI (lock, design, bench, coverage, mutants, the planted faults, the flow
+  through global placement and the early checks) passes in a clean clone in 828 s at
   56d5dc3;
 - both levels of the current RTL signed off within `make signoff` (run 036):
   partition SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold +7.6 ps at
@@ -172,7 +172,10 @@ Open (each in `signoff/pending`, with its figure, cause and attempts):
 - the top's utilization (`utilization-top`): 35.5% against 52%, set by the
   outline's two floors;
 - release 1.1 has not been started, and `signoff run --release` has not
-  been run on run 036's build.
+  been run on run 036's build;
+- the bench's estimation pass at a positive lag came after run 036, so it
+  has run on the RTL (CI) and in the planted fault, but not yet in gate
+  simulation, which run 036 did with the bench before it.
 
 Known weaknesses (not failing any check):
 - mutants that the bench lets through (run 036, the same as run 035): at the top,
@@ -227,7 +230,7 @@ platform; Verilator; Icarus Verilog; KLayout. Only `SIGNOFF PASS` from
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off of the sources (lock, design, bench and coverage of both levels, mutants), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the views of the placed partition, the top's synthesis and early sign-off of both levels |
+| `make ci` | sign-off of the sources (lock, design, bench and coverage of both levels, mutants, the top's planted faults), the four-state reset check, the strobe and crossbar latency check, the partition through global placement with the flow gate and the floorplan and scan check (each with its fault case), the views of the placed partition, the top's synthesis and early sign-off of both levels |
 | `make branch-place`, `make top-place` | one level from synthesis to detailed placement in `build/branch` or `build/top` |
 | `make branch-final` | the partition's clock trees, routing, ECO, fill, GDS and timing at SS and FF after extraction |
 | `make branch-place-views`, `make branch-views` | the partition's LEF and one Liberty view per corner, each corner in a session of its own, of the placed partition (for the top's placement) and of the routed one (for the rest) |
