@@ -138,8 +138,9 @@ Closed:
   (`xbar_stop`, `capture_stop`, `enable_strobe` and `axi_core_reset` among
   them), with a latency spread between downlink runs of 0.00 in every run;
   CI (lock, design, bench, coverage, mutants, the planted faults, the flow
-  through global placement and the early checks) passes in a clean clone in 828 s at
-  56d5dc3;
+  through global placement and the early checks) passes in a clean clone,
+  13 steps in 983 s at 0ce9c87, with the top's mutants at 26 of 30 and
+  19 of 20 in control as in run 036;
 - both levels of the current RTL signed off within `make signoff` (run 036):
   partition SIGNOFF PASS, 27 checks, setup +3.3 ps at SS, hold +7.6 ps at
   FF, with release 1.0's final netlist; top SIGNOFF PASS, 29 checks, setup
